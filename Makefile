@@ -30,3 +30,17 @@ early: place
 
 ci:
 	bash scripts/ci_steps.sh
+
+# full rebuild and sign-off, outside CI
+# From a clean checkout: the flow to the sealed and filled GDS, the full signoff run, then the project's own
+# checks on the same database. Every step runs even after a failure, and the target fails if any did.
+SIGNOFF_FULL_LOG = build/signoff_full.log
+
+signoff:
+	@mkdir -p build
+	status=0; \
+	$(MAKE) gds route-image || status=1; \
+	$(SIGNOFF) run $(CONFIG) > $(SIGNOFF_FULL_LOG) 2>&1 || status=1; \
+	tail -1 $(SIGNOFF_FULL_LOG); \
+	$(MAKE) -k check-floorplan scan-check checks report-clocks || status=1; \
+	exit $$status

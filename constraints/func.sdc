@@ -16,6 +16,17 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 # functional mode never shifts the scan chains
 set_case_analysis 0 [get_ports scan_en]
+# scan data inputs
+# With scan_en at 0 every scan flop's SCE pin is 0, so its internal multiplexer passes D and SCD is never
+# captured (the cell's function is SCE ? SCD : D; signoff's equivalence check proves the final netlist equal
+# to the synthesized one with scan_en at 0). The cells' SCD checks carry no condition on SCE, so the case
+# analysis above does not remove them, and they would hold the chains, which the shift mode times, to the
+# functional periods and the crossing bounds. They are bounded by the shift period instead; their hold
+# checks stay. The pins exist only once scan is inserted at the floorplan.
+set scan_data_pins [get_pins -quiet */SCD]
+if {[llength $scan_data_pins] > 0} {
+  set_max_delay 40.0 -ignore_clock_latency -to $scan_data_pins
+}
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

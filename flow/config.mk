@@ -59,14 +59,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 # Timing is repaired in the hook, after the SDC is read again against the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/hooks/post_cts.tcl
 export TREE_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_TRUNK_LEVELS = 6
 export CLOCK_OUT_DELAY_CELLS = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
-export CLOCK_CORE_WINDOW = 0.5
-export CLOCK_SAMPLE_WINDOW = 0.45
+export CLOCK_CORE_WINDOW = 0.35
+export CLOCK_SAMPLE_WINDOW = 0.3
 
 # route
 export MIN_ROUTING_LAYER = Metal2

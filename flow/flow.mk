@@ -25,7 +25,7 @@ FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES AD
   FOOTPRINT_TCL MACRO_PLACEMENT_TCL MACRO_PLACE_HALO PDN_TCL POST_PDN_TCL MAKE_TRACKS FASTROUTE_TCL \
   REMOVE_ABC_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_FLOORPLAN_TCL
 PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL
-CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TREE_SDC_FILE \
+CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TREE_SDC_FILE \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CLOCK_TRUNK_LEVELS CLOCK_OUT_DELAY_CELLS \
   CLOCK_CORE_WINDOW CLOCK_SAMPLE_WINDOW
 ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR FILL_CELLS \
@@ -81,11 +81,28 @@ $(STAMP_DIR)/place: $(STAMP_DIR)/floorplan $(SETTINGS_DIR)/place.txt
 
 # Later stages run through the do- targets, which skip the stock flow's own file dates: the stamps
 # above already order the stages, and an RTL edit must not start synthesis halfway down.
-$(STAMP_DIR)/cts: $(STAMP_DIR)/place $(SETTINGS_DIR)/cts.txt $(addprefix $(PROJECT_DIR)/flow/hooks/,post_cts.tcl \
-  balance_clocks.tcl)
+$(STAMP_DIR)/cts: $(STAMP_DIR)/place $(SETTINGS_DIR)/cts.txt $(addprefix $(PROJECT_DIR)/flow/hooks/,pre_cts.tcl \
+  post_cts.tcl balance_clocks.tcl) $(PROJECT_DIR)/flow/repair_mode.tcl $(PROJECT_DIR)/constraints/shift.sdc
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
+	cp $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_2_cts_func.odb
+	$(call repair_mode,4_2_cts_func.odb,4_3_cts_shift.odb,shift,-hold)
+	$(call repair_mode,4_3_cts_shift.odb,4_4_cts_func.odb,func,-setup -hold)
+	$(call repair_mode,4_4_cts_func.odb,4_5_cts_check.odb,shift,none)
+	cp $(RESULTS_DIR)/4_4_cts_func.odb $(RESULTS_DIR)/4_cts.odb
 	@touch $@
+
+# One session holds one set of constraints, so the scan shift mode is repaired in a session of its own after
+# the tree step, and the functional mode again after it: (input, output, mode, repair_timing arguments).
+HOLD_MARGIN_ARGS = -hold_margin $(or $(HOLD_SLACK_MARGIN),0.1)
+define repair_mode
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/repair_mode.tcl RUN_LOG_NAME_STEM=$(basename $(2)) \
+	  REPAIR_IN=$(1) REPAIR_OUT=$(2) REPAIR_SDC=$(PROJECT_DIR)/constraints/$(3).sdc \
+	  REPAIR_ARGS="$(if $(filter none,$(4)),none,$(4) $(HOLD_MARGIN_ARGS))" \
+	  REPAIR_SCAN_HOLD=$(if $(and $(filter shift,$(3)),$(filter-out none,$(4))),1,0) > $(LOG_DIR)/$(basename $(2)).out 2>&1
+	grep -q REPAIR_MODE_DONE $(LOG_DIR)/$(basename $(2)).out
+	grep REPAIR_MODE $(LOG_DIR)/$(basename $(2)).out
+endef
 
 $(STAMP_DIR)/grt: $(STAMP_DIR)/cts $(SETTINGS_DIR)/route.txt $(addprefix $(PROJECT_DIR)/flow/hooks/,pre_global_route.tcl \
   post_global_route.tcl)

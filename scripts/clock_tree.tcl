@@ -4,12 +4,13 @@ foreach path $::env(LIBERTY) {
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(SET_RC)
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
+set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # Insertion and skew belong to the built tree, so they are taken without the SDC's on-chip variation derates.
 set_timing_derate -early 1.0
@@ -17,8 +18,10 @@ set_timing_derate -late 1.0
 
 # all_registers -clock ignores case analysis, so the clocks that reach each pin decide. SRAM clock pins are kept
 # apart, since the tree builder may clock them early on purpose.
+# Insertion counts from the clock's pad (pad_CLOCK/pad), so the board driver's delay into the pad drops out.
 proc arrivals {clock} {
   set period [get_property [get_clocks $clock] period]
+  set origin [get_property [get_pins pad_${clock}/pad] arrival_max_rise]
   set result {}
   foreach edge {rise fall} {
     foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
@@ -29,10 +32,10 @@ proc arrivals {clock} {
         continue
       }
       if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend ::macro_pins $pin [get_property $pin arrival_max_$edge]
+        lappend ::macro_pins $pin [expr {[get_property $pin arrival_max_$edge] - $origin}]
         continue
       }
-      set arrival [get_property $pin arrival_max_$edge]
+      set arrival [expr {[get_property $pin arrival_max_$edge] - $origin}]
       if {$edge eq "fall"} {
         set arrival [expr {$arrival - $period / 2.0}]
       }

@@ -8,13 +8,14 @@ if {$::env(DATABASE) ne ""} {
   link_design baq_chip
 }
 read_sdc $::env(SDC)
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
+set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } elseif {$::env(DATABASE) ne ""} {
   source $::env(SET_RC)
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
 report_activity_annotation

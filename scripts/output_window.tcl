@@ -4,12 +4,13 @@ foreach path $::env(LIBERTY) {
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(SET_RC)
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
+set_propagated_clock [all_clocks]
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
 }
-set_propagated_clock [all_clocks]
 
 # The window is a relation on one die, so the delays are taken without the SDC's on-chip variation derates.
 set_timing_derate -early 1.0

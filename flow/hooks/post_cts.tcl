@@ -25,17 +25,6 @@ foreach cell $::env(CLOCK_OUT_DELAY_CELLS) {
 set_false_path -to [get_ports {out_valid out_data[*]}]
 estimate_parasitics -placement
 
-# clock branch balance
-source $::env(FLOW_DIR)/hooks/balance_clocks.tcl
-balance_clock clk_core pad_clk_core/p2c $::env(CLOCK_CORE_WINDOW)
-balance_clock clk_sample u_clk_sample_mux.u_cell/X $::env(CLOCK_SAMPLE_WINDOW)
-estimate_parasitics -placement
-
-# setup and hold at both corners
-repair_timing_helper
-detailed_placement
-check_placement -verbose
-
 # core clock trunk
 # The trunk runs from the southwest pad towards the trellis regions, so its first buffer stages get
 # double width and spacing. Each such wire costs about four tracks, which rules out the lower levels.
@@ -77,3 +66,22 @@ foreach net $trunk_nets {
 }
 puts [format "clock trunk: %d nets, %.0f um of half-perimeter, rule clock_trunk" [llength $trunk_nets] \
   [expr {$trunk_length / double([$block getDbUnitsPerMicron])}]]
+
+# clock branch balance
+source $::env(FLOW_DIR)/hooks/balance_clocks.tcl
+split_clock_fanout {pad_clk_core/p2c u_clk_sample_mux.u_cell/X u_clk_ring_mux.u_cell/X} 8
+estimate_parasitics -placement
+# The sample tree is deeper than the core tree, so even from the pad its registers come after the latest
+# clk_core register in shift. The clk_core window then ends at the latest of them, which keeps both modes
+# inside one window at the cost of some insertion.
+set shift_latest [mux_tap u_clk_sample_mux.u_cell clk_sample A0 A1 $::env(CLOCK_CORE_WINDOW)]
+set shift_latest [expr {max($shift_latest, [mux_tap u_clk_ring_mux.u_cell clk_ring A0 A1 $::env(CLOCK_CORE_WINDOW)])}]
+puts [format "clock balance clk_core: registers of other clocks in shift up to %.3f ns" $shift_latest]
+balance_clock clk_core pad_clk_core/p2c $::env(CLOCK_CORE_WINDOW) $shift_latest
+balance_clock clk_sample u_clk_sample_mux.u_cell/X $::env(CLOCK_SAMPLE_WINDOW)
+estimate_parasitics -placement
+
+# setup and hold at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
