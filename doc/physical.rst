@@ -23,30 +23,32 @@ the netlist, the kit's Liberty and the macro LEFs, places the macros for
 each candidate core side, and bisects for the side. It then rounds the core
 up to whole sites (0.48 um) and rows (3.78 um).
 
-.. list-table:: Derivation of the core
+.. list-table:: Derivation of the core (synthesis of the frozen RTL, 4 trellis states)
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Logic cells after synthesis, without buffers and ties
-     - 60,605 cells, 887,672 um²
+     - 52,250 cells, 788,654 um²
    * - Tied pins, one tie cell of 7.26 um² each
-     - 9,246 cells, 67,104 um²
+     - 8,575 cells, 62,256 um²
+   * - Scan flops in place of the plain flops (added at the floorplan)
+     - 112,319 um² more
    * - Cell area at the floorplan, A
-     - 954,776 um²
+     - 963,229 um²
    * - Free area for 53%, A / 0.53
-     - 1,801,464 um²
+     - 1,817,412 um²
    * - Rows taken by the macros (810,198 um²) and their halos
-     - 1,256,652 um²
-   * - Core side, the square root of the sum
-     - 1,748.7 um
+     - 1,253,758 um²
+   * - Core side, bisected with the macros placed
+     - 1,754.6 um
    * - Core, rounded to sites and rows
-     - 1,749.60 x 1,750.14 um
+     - 1,754.88 x 1,757.70 um
    * - Utilization of the free area at the floorplan
-     - 52.9%
+     - 52.6%
 
-The synthesized netlist also holds 63,025 buffers that the area-oriented
-ABC script adds (123,636 cells in all). They are removed at the floorplan
+The synthesized netlist also holds 53,961 buffers that the area-oriented
+ABC script adds (106,217 cells in all). They are removed at the floorplan
 and do not count.
 
 The die is the larger of two figures. The pad ring needs the longest edge's
@@ -64,10 +66,10 @@ and 30 um for the core's power ring and the pad connections:
 
 .. math::
 
-   1{,}750.14 + 2 (140 + 180 + 30) = 2{,}450.14 \text{ um}
+   1{,}757.70 + 2 (140 + 180 + 30) = 2{,}457.70 \text{ um}
 
-The die is therefore set by the core, at 2,455 um on the 5 um pad grid,
-and the core is centred in it at (352.80, 351.54) to (2,102.40, 2,101.68).
+The die is therefore set by the core, at 2,460 um on the 5 um pad grid,
+and the core lies at (352.32, 351.54) to (2,107.20, 2,109.24).
 The macros alone would fit a core of 1,466 um, set by the north row (two
 702.83 um memories and a 60 um gap).
 
@@ -260,13 +262,77 @@ Clock plan
 ``clk_core`` enters at the southwest corner, and most of its sinks are in
 the trellis arrays along the north and the west. The tree is built with
 clusters of at most 8 sinks (``CTS_CLUSTER_SIZE``), since the kit's fanout
-limit of 8 applies to clock nets too, and with root buffers 100 um apart
+limit of 8 applies to clock nets too, and with root buffers 200 um apart
 (``CTS_BUF_DISTANCE``). The targets are an insertion delay of at most
-3.5 ns from the pad and a skew of at most 0.6 ns in both modes. The trunk
-from the pad towards the trellis regions is planned on a double-width,
-double-spacing routing rule. ``clk_sample`` enters at the northwest corner
-and must reach the capture registers and the output registers as one
-balanced tree. The tree has not been built yet.
+3.5 ns from the pad and a skew of at most 0.6 ns in both modes.
+``clk_sample`` enters at the northwest corner and reaches the capture
+registers and the output registers as one tree behind its clock
+multiplexer. The tree step and its hooks (``flow/hooks/pre_cts.tcl``,
+``post_cts.tcl`` and ``balance_clocks.tcl``) do the following, in order:
+
+1. Before the tree, the scan enable's net (about 7,800 scan flop pins) is
+   buffered, since the functional SDC holds ``scan_en`` at 0 and the
+   placement repair left it unbuffered.
+2. After the tree, the SDC is read again against the built tree, and three
+   delay cells go between the forwarding inverter and the ``clk_out`` pad
+   (the recorder window, see the output window check).
+3. The trunk: the nets of the first buffer levels from the ``clk_core``
+   pad that carry only buffers get a double-width, double-spacing rule
+   (``clock_trunk``); 19 nets, 8,767 um of half-perimeter.
+4. Fanout: loads past 8 on a tree buffer's net move, 8 at a time, onto a
+   buffer of the same type (24 buffers).
+5. Shift balance at the clock multiplexers: in ``shift`` each multiplexer
+   passes ``clk_core`` to the sample or ring registers, and the tree
+   builder had hung its test input on a leaf, 0.5 ns late. The test input
+   moves to an earlier net of the same branch, through a buffer, and delay
+   cells bring it to the arrival at which the other clock's registers land
+   in the middle of the ``clk_core`` window. The sample tree is deeper than
+   the core tree (its registers come 2.24 ns after the multiplexer input),
+   so the sample multiplexer's input is taken at the pad itself and still
+   arrives late; the ``clk_core`` window then ends at the latest
+   shift-mode sample register instead of the latest core register.
+6. Branch balance: tree nodes whose registers all arrive before the window
+   get delay cells at their input, parents first, within a window of
+   0.35 ns for ``clk_core`` and 0.3 ns for ``clk_sample``.
+7. Setup and hold repair at both corners with the functional SDC, then
+   legalisation.
+
+The project's clock check (``make clock-tree``) gave, on the tree database
+with placement estimates: insertion 3.412 ns and skew 0.474 ns in
+``func``, insertion 3.412 ns and skew 0.511 ns in ``shift``. The figures on
+the routed database are in the run table.
+
+Scan shift mode
+---------------
+
+The flow repairs one set of constraints at a time, so the shift mode gets
+sessions of its own after the tree step (``flow/repair_mode.tcl``, run by
+the ``cts`` target): shift-mode hold repair, then functional setup and hold
+repair again, then a shift-mode report. Hold misses at the scan data inputs
+(``SCD``), which only shift reads, are mended by delay cells on the input
+pin's own branch, so that no functional path is slowed; the chain heads at
+the scan-in pads need about 3 ns, since the tester drives them at the pin
+with 0 ns of hold against a clock that reaches the flops 3.4 ns later. In
+``func``, ``scan_en`` at 0 makes ``SCD`` unused, but the cells' ``SCD``
+checks carry no condition, so ``constraints/func.sdc`` bounds the paths to
+``SCD`` by the shift period instead of the functional one (its comment
+gives the reason and the proof).
+
+.. list-table:: Repair after the tree (placement estimates, run r06)
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+   * - ``shift``, hold (315 delay cells at scan inputs, then repair)
+     - -2.746 ns, 227 endpoints
+     - +0.069 ns
+   * - ``func``, setup and hold
+     - +0.012 ns setup, +0.099 ns hold
+     - unchanged
+   * - ``shift``, report only
+     - +0.069 ns hold, setup met
+     -
 
 Placement
 ---------

@@ -34,7 +34,7 @@ ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR 
 FLOORPLAN_SCRIPTS = $(addprefix $(PROJECT_DIR)/flow/,pad_ring.tcl macros.tcl pdn.tcl hooks/post_pdn.tcl \
   hooks/make_tracks.tcl hooks/fastroute.tcl hooks/scan_replace.tcl)
 
-.PHONY: synth floorplan place cts grt route final gds images route-image report-cts report-clocks report-place check-floorplan check-floorplan-bad FORCE
+.PHONY: synth floorplan place cts grt route eco final gds images route-image report-cts report-clocks report-place check-floorplan check-floorplan-bad FORCE
 
 synth: $(STAMP_DIR)/synth
 floorplan: $(STAMP_DIR)/floorplan
@@ -42,6 +42,7 @@ place: $(STAMP_DIR)/place
 cts: $(STAMP_DIR)/cts
 grt: $(STAMP_DIR)/grt
 route: $(STAMP_DIR)/route
+eco: $(STAMP_DIR)/eco
 final: $(STAMP_DIR)/final
 gds: $(STAMP_DIR)/gds
 
@@ -114,7 +115,24 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-$(STAMP_DIR)/final: $(STAMP_DIR)/route
+# timing ECO on the routed database (flow/eco.tcl, then flow/eco_shift.tcl, which routes the chip again): it
+# starts from the routed and filled database each time, so that it can be run again, and its result takes the
+# place of 5_route.odb
+ECO_SETUP_MARGIN ?= 0.05
+ECO_CLOCK_SLEW ?= 0.22
+$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl hooks/route_layers.tcl)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_IN=5_3_fillcell.odb \
+	  ECO_SDC=5_route.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(LOG_DIR)/5_4_eco.out 2>&1
+	grep -q ECO_DONE $(LOG_DIR)/5_4_eco.out
+	grep "^ECO" $(LOG_DIR)/5_4_eco.out
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift ECO_IN=5_4_eco.odb \
+	  ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) > $(LOG_DIR)/5_5_eco_shift.out 2>&1
+	grep -q ECO2_DONE $(LOG_DIR)/5_5_eco_shift.out
+	grep "^ECO2" $(LOG_DIR)/5_5_eco_shift.out
+	cp $(RESULTS_DIR)/5_5_eco_shift.odb $(RESULTS_DIR)/5_route.odb
+	@touch $@
+
+$(STAMP_DIR)/final: $(STAMP_DIR)/eco
 	$(ORFS) do-finish
 	@touch $@
 
