@@ -119,9 +119,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the router's patches (a run that wrote it after
+# showed 8,400 Metal2 minimum-area faults in signoff's routing check).
+write_db $::env(RESULTS_DIR)/5_5_eco_shift.odb
 extract 5_5_eco_shift_after
 eco_summary after
 puts "ECO2 after: [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW)]] clock nets with register clock pins over $::env(ECO_CLOCK_SLEW) ns"
 report_checks -path_delay min -group_path_count 3 -format end
-write_db $::env(RESULTS_DIR)/5_5_eco_shift.odb
 puts ECO2_DONE

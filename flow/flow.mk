@@ -240,3 +240,14 @@ scan-check-bad: $(SCAN_DIR)/baq_chip_scan.v
 	  cat $(SCAN_DIR)/broken.log; echo "scan-check-bad: the broken chain passed"; exit 1; fi
 	grep "scan shift:" $(SCAN_DIR)/broken.log
 	grep -q "scan shift: FAIL, [0-9]* mismatches" $(SCAN_DIR)/broken.log
+
+# scan shift through every chain of the final netlist, with the ECO's delay cells and the tree
+.PHONY: scan-check-final
+$(SCAN_DIR)/baq_chip_final.v: $(STAMP_DIR)/final
+	@mkdir -p $(dir $@)
+	printf 'read_db %s\nwrite_verilog -remove_cells {bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_IOPad*Vdd sg13g2_IOPad*Vss sg13g2_fill_* sg13g2_antennanp} %s\n' \
+	  $(RESULTS_DIR)/6_final.odb $@ > $@.tcl
+	$(OPENROAD) -no_init -exit $@.tcl > $@.log 2>&1
+
+scan-check-final: $(SCAN_DIR)/baq_chip_final.v
+	$(SCAN_CHECK) --netlist $< --work $(SCAN_DIR)/shift_final

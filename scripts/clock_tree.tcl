@@ -4,17 +4,22 @@ foreach path $::env(LIBERTY) {
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(SET_RC)
-# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
-set_propagated_clock [all_clocks]
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated before
+# the estimate. A SPEF is read before they are (the other order crashes OpenROAD's arrival query).
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
 } else {
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 
 # Insertion and skew belong to the built tree, so they are taken without the SDC's on-chip variation derates.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+# A full timing update ahead of the first property query: without it, an arrival query on the routed
+# database with its SPEF crashed OpenROAD.
+report_worst_slack -max
 
 # all_registers -clock ignores case analysis, so the clocks that reach each pin decide. SRAM clock pins are kept
 # apart, since the tree builder may clock them early on purpose.

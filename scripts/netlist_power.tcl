@@ -8,13 +8,17 @@ if {$::env(DATABASE) ne ""} {
   link_design baq_chip
 }
 read_sdc $::env(SDC)
-# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
-set_propagated_clock [all_clocks]
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated before
+# the estimate. A SPEF is read before they are (the other order crashes OpenROAD's arrival query).
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
 } elseif {$::env(DATABASE) ne ""} {
+  set_propagated_clock [all_clocks]
   source $::env(SET_RC)
   estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
 }
 
 read_saif -scope $::env(SCOPE) $::env(ACTIVITY)

@@ -4,17 +4,22 @@ foreach path $::env(LIBERTY) {
 read_db $::env(DATABASE)
 read_sdc $::env(SDC)
 source $::env(SET_RC)
-# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated first.
-set_propagated_clock [all_clocks]
+# Clock nets get no estimated parasitics while their clocks are ideal, so the clocks are propagated before
+# the estimate. A SPEF is read before they are (the other order crashes OpenROAD's arrival query).
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
+  set_propagated_clock [all_clocks]
 } else {
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 
 # The window is a relation on one die, so the delays are taken without the SDC's on-chip variation derates.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+# A full timing update ahead of the first property query: without it, an arrival query on the routed
+# database with its SPEF crashed OpenROAD.
+report_worst_slack -max
 
 # All times count from the clk_sample edge at its pad, so the board driver's delay drops out.
 set root [get_pins pad_clk_sample/pad]
