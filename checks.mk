@@ -6,10 +6,10 @@ CHECK = cd $(CHECKS_ROOT) && RESULTS_DIR=$(CHECKS_RESULTS) $(CHECKS_PYTHON) scri
 IR_REPORT ?= build/signoff/baq_chip/report.json
 
 .PHONY: checks checks-bad fourstate fourstate-bad clock-tree clock-tree-bad output-window output-window-bad \
-  virus-power virus-power-bad ir-margin ir-margin-bad
+  virus-power virus-power-bad ir-margin ir-margin-bad signal-layers signal-layers-bad
 
-checks: fourstate clock-tree output-window virus-power ir-margin
-checks-bad: fourstate-bad clock-tree-bad output-window-bad virus-power-bad ir-margin-bad
+checks: fourstate clock-tree output-window virus-power ir-margin signal-layers
+checks-bad: fourstate-bad clock-tree-bad output-window-bad virus-power-bad ir-margin-bad signal-layers-bad
 
 # A bad input must fail with the reason given, not merely fail.
 define expect_failure
@@ -59,3 +59,10 @@ ir-margin:
 
 ir-margin-bad:
 	$(call expect_failure,$(CHECK)/check_ir_margin.py --report tests/cases/check_ir_margin_bad_report.json,^FAIL ir-margin: VSS drops)
+
+# signal wires on Metal1 to Metal5, in place of signoff's top_layer item, which counts the chip's bond pad pins
+signal-layers:
+	$(CHECK)/check_signal_layers.py --def $(CHECKS_RESULTS)/6_final.def
+
+signal-layers-bad:
+	$(call expect_failure,$(CHECK)/check_signal_layers.py --def tests/cases/check_signal_layers_bad.def,^FAIL signal-layers: [1-9][0-9]* faults)

@@ -107,21 +107,29 @@ major where it would be met only by chance or with rework.
        registers put port registers 0.8 to 1.2 ns apart.
      - major
      - One balanced ``clk_sample`` tree to every port register.
-     - sign-off timing, port skew after clock tree synthesis
+     - sign-off timing, port skew after clock tree synthesis: passed in run
+       r06 (0.182 ns at slow against 0.5 ns)
    * - 12
      - SRAM address and data hold of up to 0.98 ns at the slow corner
        failed by about 0.55 ns on some 390 pins.
      - major
      - Hold repaired at the slow and fast corners, every read output
        registered beside its macro.
-     - sign-off timing, hold at both corners
+     - sign-off timing, hold at both corners: passed in both modes at every
+       corner in run r06
    * - 13
      - In shift mode the sample and ring flops hang from ``clk_core`` on
        short trees, about 1.3 ns ahead of the core tree.
      - major
      - Delay on the clock multiplexers' test inputs sized from the built
-       trees, insertion and skew measured in both modes.
-     - clock insertion and skew script in both modes
+       trees, insertion and skew measured in both modes. As built, the
+       sample tree proved deeper than the core tree, so its multiplexer
+       input is taken at the pad and the core tree's window ends at the
+       latest shift-mode sample register (physical design manual, clock
+       plan).
+     - clock insertion and skew script in both modes: passed in run r06
+       (skew 0.491 ns in ``func``, 0.561 ns in ``shift``, insertion
+       3.228 ns)
    * - 14
      - A block sent in fixed 3-bit codes names a level among the eight that
        its trellis state allows, so it cannot be decoded without the start
