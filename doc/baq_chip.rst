@@ -228,4 +228,8 @@ RTL freeze
 
 The RTL is frozen at commit be9a534, with ``TRELLIS_STATES`` at 4. The
 die and core follow from this netlist with scan flops included (core side
-1,754.9 um, die 2,460 um) and are fixed from here on.
+1,754.9 um, die 2,460 um) and are fixed from here on. The first full pass
+(run r06: tree, route, ECO, GDS and the full sign-off run) called for no
+RTL change: its misses lie in the layout and the fill, and the one logic
+item that fails, the register comparison with the RTL, is not yet
+examined (``signoff/pending``).

@@ -57,10 +57,13 @@ Checks
        judged, since signoff holds port registers to their mean. A net with
        more than 32 register clock pins means that no tree is built.
      - ``3_place.odb``, which has no tree.
-     - FAIL on ``4_cts.odb`` (4 states, scan inserted, placement
-       estimates): insertion 2.214 ns and skew 0.754 ns in ``func``,
-       2.379 ns and 0.919 ns in ``shift``. ``3_place.odb`` fails with 1,643
-       register clock pins on ``clk_core_in``.
+     - PASS on ``6_final.odb`` of run r06 with its SPEF: insertion
+       3.228 ns, skew 0.491 ns in ``func`` and 0.561 ns in ``shift``.
+       ``3_place.odb`` fails with 1,643 register clock pins on
+       ``clk_core_in``. Earlier figures of this check (run r05: 2.214 ns,
+       0.754 ns) were low: it estimated parasitics before propagating the
+       clocks, so clock nets had none, and counted from the clock port, not
+       the pad; both are fixed.
    * - ``output-window``
      - -0.5 ns < c - d < 4.0 ns for ``clk_out`` at the slow, typical and
        fast corners, with 0.5 ns of margin on each side.
@@ -72,8 +75,9 @@ Checks
        late c against the early d.
      - A window of 1.0 to 1.5 ns, which cannot hold 0.5 ns of margin on
        both sides.
-     - PASS on ``4_cts.odb`` as an estimate: c - d from 0.455 ns (fast) to
-       1.970 ns (slow), worst margins 0.955 ns and 2.030 ns.
+     - PASS on ``6_final.odb`` of run r06 with its SPEF: c - d from
+       0.514 ns (fast) to 2.229 ns (slow), worst margins 1.014 ns and
+       1.771 ns.
    * - utilization
      - 53% standard-cell utilization at the floorplan.
      - ``flow/check_floorplan.py`` in ``make check-floorplan``, which also
@@ -90,10 +94,8 @@ Checks
        corner for each activity in the same way, with the SPEF when there
        is one. At least 95% of the pins must be annotated.
      - Each run judged with the other's activity (``--swap``).
-     - PASS on ``1_2_yosys.v`` (4 states, no wire parasitics, an
-       estimate): virus 148.0 mW, workload 135.4 mW. On the netlist
-       written from ``4_cts.odb`` with placement estimates: 132.4 mW and
-       120.9 mW.
+     - PASS on the netlist of ``6_final.odb`` of run r06 with its SPEF:
+       virus 137.9 mW, workload 126.4 mW (ratio 1.090), typical corner.
    * - ``ir-margin``
      - Static IR drop at most 2% (24 mV) on VDD and on VSS at 1.25 times
        the virus power.
@@ -103,12 +105,25 @@ Checks
        ``ir_drop_pct`` figure stands for both nets when the report has no
        per-net items.
      - ``tests/cases/check_ir_margin_bad_report.json``, with 1.7% on VSS.
-     - FAIL, cannot run: signoff has not yet run on a final database.
+     - PASS on run r06's report: 0.932% at 1.25 times the virus power
+       (signoff: 0.746% on VDD, 0.594% on VSS at 137 mW).
+   * - ``signal-layers``
+     - Signal wires on Metal1 to Metal5. It stands in for signoff's
+       ``routing:top_layer`` item, which counts the chip's own ports, pins
+       on TopMetal2 at the bond pads (a ``tool:`` row in
+       ``signoff/pending``).
+     - The final DEF: any wire of a signal net on TopMetal1 or TopMetal2,
+       and any signal port pin there that is not at a bond pad's centre,
+       105 um inside the die edge, fails. Supply pins are left out.
+     - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
+       and a pin away from the bond pads.
+     - PASS on run r07's DEF: no signal wire above Metal5, 62 port pins,
+       all at bond pads.
 
 Running the checks
 ------------------
 
-``make checks`` runs all five checks and ``make checks-bad`` all bad
+``make checks`` runs all six checks and ``make checks-bad`` all bad
 inputs. Work files go to ``build/checks``. ``virus-power`` takes about
 11 minutes, most of it in building the gate-level simulation (about
 6 minutes) and in the two runs (about 2.5 minutes each), and keeps the

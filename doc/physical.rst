@@ -371,6 +371,41 @@ pad cell. Those paths are judged once the ``clk_sample`` tree and the
 forwarding path are built. The SRAM hold misses are the ones expected at
 the slow corner and are repaired after the clock tree.
 
+Routing, ECO and GDS
+--------------------
+
+Global route runs on Metal2 to Metal5 with layer adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above (``flow/hooks/pre_global_route.tcl``).
+Before it, an antenna diode goes beside each SRAM input and each gate that
+an SRAM output drives (470 in run r06), since the SRAMs' abstracts carry
+no antenna values. After it, the stock repair and antenna repair with a
+ratio margin of 30 run. Detailed routing follows with fill cells only (no
+decap, which breaks M1.b).
+
+The ECO stage (``make eco``) starts from the routed and filled database:
+
+1. ``flow/eco.tcl``, functional mode: nets named like an instance are
+   renamed (a SPEF of such a chip does not read back), the chip is timed on
+   parasitics extracted from its wires, and slew, capacitance, setup (with
+   0.05 ns of margin) and hold are repaired and legalised.
+2. ``flow/eco_shift.tcl``, shift mode: delay cells at scan data inputs with
+   hold misses, a buffer beside the registers of each clock net whose
+   clock pins see more than 0.22 ns of slew at slow, then a new global
+   route and a full detailed route of the chip, antenna repair, fill cells,
+   and the database written before extraction.
+
+Routing only the touched nets failed, so the second round routes the whole
+chip again; the new routes no longer match the first round's repair (run
+r06: -2.26 ns before the ECO, -0.09 ns after its repair, -1.17 ns in the
+final report after the re-route). ``make gds`` then streams the GDS, adds
+the kit's seal ring, fills Metal1 to TopMetal2 with the kit's filler
+(without its Activ step, which takes too long on this die) and Activ and
+GatPoly with ``flow/fill_front_end.py`` (Activ 42.3%, GatPoly 19.8% in run
+r06). Metal2 reached 34.3% over the die against 35%, and six to nine
+800 um windows over the core stay under 25% on Metal2 to Metal5: the kit's
+metal fill does not reach the required density, and a fill of the project's
+own is open.
+
 Flow
 ----
 
@@ -402,6 +437,21 @@ when a value changes.
    * - ``check-floorplan-bad``
      - the same check on ``tests/cases/floorplan_bad_layout.json``, which
        must fail
+   * - ``cts``
+     - ``4_cts.odb``: the tree, then shift-mode hold, functional repair and
+       a shift-mode report in sessions of their own (``4_2`` to ``4_5``)
+   * - ``grt``, ``route``
+     - ``5_1_grt.odb`` and the routed, filled ``5_3_fillcell.odb``
+   * - ``eco``
+     - ``5_4_eco.odb`` and ``5_5_eco_shift.odb``, which becomes
+       ``5_route.odb``
+   * - ``final``, ``gds``
+     - ``6_final.odb`` with its SPEF, and the sealed and filled
+       ``6_final.gds``
+   * - ``route-image``
+     - the routed picture in ``build/flow/images/baq_chip_routed.png``
+   * - ``scan-check``, ``scan-check-final``
+     - the scan shift simulation on the placed and on the final netlist
 
 ``flow/check_floorplan.py`` holds the placed design and the flow's settings
 to this plan. It fails when the utilization at the floorplan is more than

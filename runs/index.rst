@@ -22,3 +22,5 @@ Records
    r03_four_states
    r04_scan_floorplan
    r05_route_experiment
+   r06_first_full_pass
+   r07_eco_patches

@@ -4,3 +4,5 @@ r02,8dfaa80,global placement,+0.50,0 (clk_out -77.5),-0.62 slow / -0.26 fast,0,,
 r03,be9a534,synthesis,,,,,,52250,788654,1692.9,2425,"4 trellis states; the pad ring now sets the die"
 r04,2cd0d4b,global placement,,,,,,52250,963229,1754.9,2460,"4 states with scan, floorplan sized for scan flops; CI clean clone, 11 of 11 steps pass in 646 s"
 r05,4db6036+,global route (experiment),0.00 (GRT estimate),0,,,not run,52250,,1749.6,2455,"scan, tree, antenna repair; 7,833 slew, 11 fanout, 20 cap violations at GRT; detailed route not finished in the session"
+r06,e567839,full sign-off (SIGNOFF FAIL),-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,"59,109 markers (minimum area, Metal2 spacing, density)",52250,1146350,1754.9,2460,"tree in both modes, ECO with full re-route, seal ring and fill; 24 checks pass, fail: rtl, routing, drc, slack, electrical; IR 0.75% VDD, power 137 mW on test=virus"
+r07,bc449c3,GDS and sign-off without decks,-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,not run,52250,1146350,1754.9,2460,"r06 with the ECO writing its database before extraction: routing rules pass, routing top_layer only (bond pad pins)"

@@ -9,39 +9,57 @@ quantizer. A packer merges both lanes' block records into a 16-bit output
 stream on a forwarded clock. The core runs at 120 MHz with nine SRAMs in an
 84-pad ring. Configuration and status use a serial register ring.
 
-![placed chip](doc/images/baq_chip_placed.png)
+![routed chip](doc/images/baq_chip_routed.png)
 
-The picture shows the placed chip of run r02 (8 trellis states, before the
-size choice of r03): survivor memories on the north and west edges, input
-buffers and gain memories on the east and south, the packer buffer in the
-southeast, and the TopMetal grid.
+The picture shows the routed chip of run r06 on Metal4 and Metal5 (cells
+in grey): survivor memories on the north and west edges, input buffers and
+gain memories on the east and south, the packer buffer in the southeast,
+and the pad ring. It is drawn by `make route-image`.
 
 **Status: not signed off.** The RTL is frozen at commit be9a534 (4 trellis
-states). The model, bench, constraints, scan insertion and the flow through
-global placement are in place and pass CI (11 of 11 steps in 646 s on a
-clean checkout). A clock tree and global route exist (run r05), but clock
-skew, slew repair, shift-mode hold, detailed routing, the GDS and the full
-sign-off run are open, and `signoff/pending` lists them.
+states); no run since has called for an RTL change. The full chip has been
+taken to a sealed and filled GDS and judged by a full `signoff run`
+(run r06, flow of commit e567839): SIGNOFF FAIL, 24 checks pass, and rtl,
+routing, drc, slack and electrical fail. `signoff/pending` lists every
+failing item with its figure. The main misses: functional setup at
+-1.865 ns on 110 endpoints, where nets between cells on both sides of an
+SRAM are routed round the macro; Metal2 to Metal5 fill density in the core;
+567 registers that the RTL comparison finds different (not yet examined).
+The minimum-area faults of r06 came from the ECO script and are fixed
+since (run r07: every routing rule passes; the DRC deck was not run again).
+CI passes on a clean checkout (see below).
 
 ## Targets
 
+Figures come from run r06 (full `signoff run --record`, commit e567839 for
+the flow; `runs/signoff.csv`) and the project's checks on the same
+database, unless the row names another run.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | bench at be9a534 |
-| bench runs | all pass | 9 of 9 pass | bench at be9a534 |
-| line and branch coverage | 90% | 100% lines, 100% branches | coverage at 5e88ecf |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 | mutants at 5e88ecf |
-| core clock setup, slow corner | 8.33 ns, met | +0.50 ns, ideal clocks, placed (estimate) | r02 |
-| hold, slow and fast | met | -0.62 / -0.26 ns before repair | r02 |
-| route overflow | 0 | 0 at global route estimate | r02 |
+| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r06 |
+| bench, coverage, mutants, gatesim | pass | pass (signoff function checks) | r06 |
 | cells | nearest 33,000 with 4 to 8 states | 52,250 logic cells, 4 states | r03 |
-| core utilization | 53% | 52.6% at the floorplan, scan included | r04 |
-| clock insertion, skew | 3.5 ns, 0.6 ns | 2.21 ns, 0.754 ns (func); 2.38 ns, 0.919 ns (shift): skew missed | r05 |
-| static IR drop at 1.25 x virus power | 2% (24 mV) | open | |
-| output window c - d | -0.5 to 4.0 ns | 0.455 to 1.970 ns (estimate) | r05 |
-| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass | CI |
-| four-state outputs after reset | no X | pass | CI |
-| DRC, LVS | clean | open | |
+| core utilization at the floorplan | 53% | 52.6% | r06 (`make check-floorplan`) |
+| core clock setup, slow corner | met at 8.33 ns | -1.865 ns, 110 endpoints: **missed** | r06 |
+| hold, every mode and corner | met | +0.007 ns | r06 |
+| slew and capacitance | Liberty limits | 113 slew and 8 capacitance pins over: **missed** | r06 |
+| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.228 ns; 0.491 ns func, 0.561 ns shift | r06 (`make clock-tree`) |
+| port register skew | 0.5 ns (signoff) | 0.182 ns `clk_sample`, slow | r06 |
+| route overflow | 0 | 0 | r06 |
+| routing rules | none | r06: 9,573 faults (ECO script); r07: none | r06, r07 |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5; signoff counts the 62 bond pad pins (tool row) | r07 (`make signal-layers`) |
+| antenna | none | none | r06 |
+| DRC with density | clean | 59,109 markers (minimum area from the ECO script; Metal2 density 34.3% against 35%; 800 um window coverage): **missed** | r06 |
+| LVS | clean | clean (25 of 25) | r06 |
+| power on `test=virus` | reported | 137 mW (typical) | r06 |
+| virus power above workload | virus > workload | 137.9 mW against 126.4 mW | r06 (`make virus-power`) |
+| static IR drop at the virus power | 1.6% | 0.75% VDD (8.95 mV), 0.59% VSS | r06 |
+| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.93% | r06 (`make ir-margin`) |
+| output window c - d, every corner | -0.5 to 4.0 ns | 0.514 to 2.229 ns, margins 1.014 and 1.771 ns | r06 (`make output-window`) |
+| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r06 |
+| four-state outputs after reset | no X | pass | r06 (`make fourstate`) |
+| RTL against the final netlist | equal | 567 of 7,656 registers differ: **missed**, not yet examined | r06 |
 
 ## Use
 
@@ -51,10 +69,13 @@ KLayout and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case files, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: model self-checks, case files, `signoff run --only lock,design,bench,coverage,mutants` (coverage at 90% of lines and branches), the flow through placement, `signoff run --early` on the placed database, the floorplan check, the scan shift and four-state checks, each check with its bad input |
 | `make function` | lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow` |
 | `make cases` | regenerates `tests/cases` from the model |
+| `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the ECO stage, final report, seal ring and fill |
+| `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
+| `make signoff` | outside CI: rebuilds from a clean checkout to the GDS, runs `signoff run signoff/baq_chip.toml` in full and the project's checks; about 3 hours on 8 threads, most of it in the DRC deck |
 
 `build/` holds every generated file and is not committed.
 
