@@ -27,7 +27,11 @@ SRAM are routed round the macro; Metal2 to Metal5 fill density in the core;
 567 registers that the RTL comparison finds different (not yet examined).
 The minimum-area faults of r06 came from the ECO script and are fixed
 since (run r07: every routing rule passes; the DRC deck was not run again).
-CI passes on a clean checkout (see below).
+One pending row starts with 'tool:': signoff's `routing:top_layer`
+counts the chip's 62 bond pad pins on TopMetal2 as signal shapes, and the
+project's `make signal-layers` stands in (no signal wire above Metal5).
+CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
+checkout of commit f913414 in 644 s.
 
 ## Targets
 
