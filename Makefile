@@ -40,7 +40,7 @@ signoff:
 	@mkdir -p build
 	status=0; \
 	$(MAKE) gds route-image || status=1; \
-	$(SIGNOFF) run $(CONFIG) > $(SIGNOFF_FULL_LOG) 2>&1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) --record > $(SIGNOFF_FULL_LOG) 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_FULL_LOG); \
 	$(MAKE) -k check-floorplan scan-check scan-check-final checks report-clocks || status=1; \
 	exit $$status

@@ -14,6 +14,12 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 # that the floorplan keeps and a changed netlist, about 2% of the cell area.
 UTILIZATION_TOLERANCE = 0.01
 
+# Nets with pins on both sides of a macro go round it, since no signal layer crosses an SRAM from north to
+# south. Clock and other wide nets are split by the tree and the repair, so only the rest count.
+CROSSING_FANOUT = 32
+CROSSING_DETOUR_UM = 100.0
+CROSSING_LIMIT = 0
+
 
 def dump(floorplan_odb, placed_odb, out):
     import odb
@@ -92,7 +98,45 @@ def dump(floorplan_odb, placed_odb, out):
         for x0, y0, x1, y1, name in halos:
             if bbox.xMax() > x0 and bbox.xMin() < x1 and bbox.yMax() > y0 and bbox.yMin() < y1:
                 layout["cells_in_halos"].append([inst.getName(), name])
+    layout["crossings"] = macro_crossings(block)
     Path(out).write_text(json.dumps(layout, indent=1) + "\n")
+
+
+def macro_crossings(block):
+    """Nets with pins on both sides of a macro, straight across it, with the detour round its nearer end."""
+    dbu = block.getDbUnitsPerMicron()
+    macros = []
+    for inst in block.getInsts():
+        if inst.getMaster().isBlock():
+            bbox = inst.getBBox()
+            macros.append((inst.getName(), bbox.xMin() / dbu, bbox.yMin() / dbu, bbox.xMax() / dbu, bbox.yMax() / dbu))
+    crossings = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        points = []
+        for iterm in net.getITerms():
+            if iterm.getInst().getMaster().isBlock():
+                continue
+            found, x, y = iterm.getAvgXY()
+            if not found:
+                box = iterm.getInst().getBBox()
+                x, y = box.xCenter(), box.yCenter()
+            points.append((x / dbu, y / dbu))
+        if len(points) < 2:
+            continue
+        for name, x0, y0, x1, y1 in macros:
+            north = [x for x, y in points if y >= y1 and x0 < x < x1]
+            south = [x for x, y in points if y <= y0 and x0 < x < x1]
+            if not north or not south:
+                continue
+            detour = 0.0
+            for a in north:
+                for b in south:
+                    low, high = min(a, b), max(a, b)
+                    detour = max(detour, 2 * min(low - x0, x1 - high))
+            crossings.append([net.getName(), name, round(detour, 1), net.getSigType(), len(points)])
+    return crossings
 
 
 def read_settings(path):
@@ -127,7 +171,12 @@ def check_utilization(layout, failures, notes):
     macros_set_core = len(sizes) == 4 and not floorplan.arrangement(side, side, sizes, floorplan.HALO)
     target = floorplan.TARGET_UTILIZATION
     notes.append(f"utilization {utilization:.3f} at the floorplan, target {target}")
-    if macros_set_core:
+    frozen = all(abs(a - b) < 1e-3 for a, b in zip((width, height), floorplan.FROZEN_CORE))
+    if frozen:
+        notes.append("the core is the outline frozen with the RTL, so utilization may fall below the target")
+        if utilization > target + UTILIZATION_TOLERANCE:
+            failures.append(f"utilization {utilization:.3f} is above {target}")
+    elif macros_set_core:
         notes.append("the macro arrangement sets the core, so utilization may fall below the target")
         if utilization > target + UTILIZATION_TOLERANCE:
             failures.append(f"utilization {utilization:.3f} is above {target}")
@@ -221,6 +270,22 @@ def check_pads(layout, failures):
                 failures.append(f"{edge}: no I/O filler between {low_name} and {high_name}")
 
 
+def check_crossings(layout, failures, notes):
+    crossings = layout.get("crossings")
+    if crossings is None:
+        failures.append("the layout has no crossing list")
+        return
+    wide = [entry for entry in crossings if entry[3] == "CLOCK" or entry[4] > CROSSING_FANOUT]
+    long = [entry for entry in crossings if entry not in wide and entry[2] > CROSSING_DETOUR_UM]
+    notes.append(f"{len(crossings)} nets cross a macro, {len(wide)} of them clock nets or nets of more than"
+                 f" {CROSSING_FANOUT} pins, which the tree and the repair buffer later")
+    for net, macro, detour, _, pins in sorted(long, key=lambda entry: -entry[2])[:10]:
+        notes.append(f"crossing: {net} ({pins} pins) over {macro}, detour {detour:g} um")
+    if len(long) > CROSSING_LIMIT:
+        failures.append(f"{len(long)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um,"
+                        f" more than {CROSSING_LIMIT}")
+
+
 def check_settings(settings, failures):
     for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
         if settings.get(key) not in SIGNAL_LAYERS:
@@ -240,6 +305,7 @@ def check(layout_path, settings_path):
     check_utilization(layout, failures, notes)
     check_macros(layout, failures)
     check_pads(layout, failures)
+    check_crossings(layout, failures, notes)
     check_settings(settings, failures)
     for note in notes:
         print(f"note: {note}")

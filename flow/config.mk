@@ -36,6 +36,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8330
 export ABC_AREA = 1
 # Pads stay out of mapping, since ABC otherwise uses input pads as buffers.
 export DONT_USE_CELLS = sg13g2_IOPad*
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/hooks/synth_canonicalize.tcl
 
 # floorplan
 -include $(FLOORPLAN_DIR)/floorplan.mk

@@ -26,10 +26,13 @@ MANUFACTURING_GRID = 0.005
 # Space between the core and the pads' inner edge for the core ring and the pad connections.
 RING_CLEARANCE = 30.0
 
+# outline frozen with the RTL: the core that 53% utilization gave for the first macro plan
+FROZEN_CORE = (1754.88, 1757.70)
+FROZEN_DIE = 2460.0
+
 HALO = 40.0
 NORTH_GAP = 60.0
 BAND = 60.0
-STRIP_EAST = 150.0
 
 SUPPLIES = {"VDD", "VSS", "IOVDD", "IOVSS"}
 
@@ -207,7 +210,6 @@ def arrangement(width, height, sizes, south_start):
     input_buffer = sizes["RM_IHPSG13_2P_256x16_c2_bm_bist"]
     gain_memory = sizes["RM_IHPSG13_1P_512x32_c2_bm_bist"]
     packer_buffer = sizes["RM_IHPSG13_2P_512x32_c2_bm_bist"]
-    channel = 2 * HALO + BAND
 
     # north row, flush with both corners
     if width - 2 * survivor[0] < NORTH_GAP:
@@ -217,31 +219,32 @@ def arrangement(width, height, sizes, south_start):
         "survivor_v_q": (width - survivor[0], height - survivor[1]),
     }
 
-    # east side from the north row down to the south row, with the spare height shared by the bands
-    fixed = (survivor[1] + 2 * HALO + input_buffer[1] + channel + gain_memory[1]
-             + 2 * HALO + packer_buffer[1] + 2 * HALO + gain_memory[1])
-    spare = height - fixed - 3 * BAND
-    if spare < 0:
+    # south row, each macro against the last one's halo, and the packer buffer in the southeast corner
+    boxes["input_buffer_h"] = (south_start, 0.0)
+    boxes["gain_memory_h"] = (south_start + input_buffer[0] + HALO, 0.0)
+    boxes["packer_buffer"] = (width - packer_buffer[0], 0.0)
+    if boxes["gain_memory_h"][0] + gain_memory[0] + HALO > boxes["packer_buffer"][0]:
         return None
-    bands = {"trellis": BAND + spare / 2, "packer": BAND + spare / 4, "south": BAND + spare / 4,
-             "channel": channel}
+
+    # each stacked pair faces a shared pin channel
+    gap = 2 * HALO + BAND
+    west_stack = 2 * survivor[1] + gap
+    east_stack = input_buffer[1] + gap + gain_memory[1]
+
+    # the east side from the north row down to the packer buffer sets the bands
+    spare = height - survivor[1] - east_stack - packer_buffer[1] - 4 * HALO
+    if spare < 2 * BAND:
+        return None
+    bands = {"trellis": spare / 2, "east": spare / 2, "gap": gap}
 
     # west and east stacks share their top
     stack_top = height - survivor[1] - 2 * HALO - bands["trellis"]
     boxes["survivor_h_i"] = (0.0, stack_top - survivor[1])
-    boxes["survivor_h_q"] = (0.0, stack_top - 2 * survivor[1] - channel)
+    boxes["survivor_h_q"] = (0.0, stack_top - west_stack)
     boxes["input_buffer_v"] = (width - input_buffer[0], stack_top - input_buffer[1])
-    gain_memory_v_y = stack_top - input_buffer[1] - channel - gain_memory[1]
-    boxes["gain_memory_v"] = (width - gain_memory[0], gain_memory_v_y)
-
-    # packer buffer faces north onto its band, with the packer and output port east of it
-    packer_y = gain_memory_v_y - 2 * HALO - bands["packer"] - packer_buffer[1]
-    boxes["packer_buffer"] = (width - STRIP_EAST - packer_buffer[0], packer_y)
-
-    # south row faces north, clear of the clk_core corner
-    boxes["input_buffer_h"] = (south_start, 0.0)
-    boxes["gain_memory_h"] = (south_start + input_buffer[0] + 2 * HALO, 0.0)
-    if boxes["gain_memory_h"][0] + gain_memory[0] > width:
+    boxes["gain_memory_v"] = (width - gain_memory[0], stack_top - east_stack)
+    bands["west"] = boxes["survivor_h_q"][1] - 2 * HALO - input_buffer[1]
+    if bands["west"] < BAND:
         return None
     return boxes, bands
 
@@ -365,11 +368,16 @@ def derive(args):
             high = middle
     side_utilization = high
     core_side = max(side_utilization, side_fit)
-    core_width = snap_up(core_side, SITE_WIDTH)
-    core_height = snap_up(core_side, ROW_HEIGHT)
+    derived_width = snap_up(core_side, SITE_WIDTH)
+    derived_height = snap_up(core_side, ROW_HEIGHT)
+    die_from_core = snap_up(max(derived_width, derived_height) + 2 * (IO_OFFSET + corner + RING_CLEARANCE), PAD_GRID)
 
-    die_from_core = snap_up(max(core_width, core_height) + 2 * (IO_OFFSET + corner + RING_CLEARANCE), PAD_GRID)
-    die = max(die_from_ring, die_from_core)
+    # The outline was frozen with the RTL, so a later macro plan keeps it as long as the cells still fit.
+    core_width, core_height = FROZEN_CORE
+    die = FROZEN_DIE
+    if derived_width > core_width or derived_height > core_height or max(die_from_ring, die_from_core) > die:
+        raise SystemExit(f"floorplan: the design needs a core of {derived_width} x {derived_height} um and a die of"
+                         f" {max(die_from_ring, die_from_core)} um, beyond the frozen outline")
     core_x = snap((die - core_width) / 2, SITE_WIDTH)
     core_y = snap((die - core_height) / 2, ROW_HEIGHT)
 
@@ -403,6 +411,7 @@ def derive(args):
         "halo_um": HALO,
         "core_side_for_utilization_um": round(side_utilization, 1),
         "core_side_for_macros_um": side_fit,
+        "derived_core_um": [derived_width, derived_height],
         "die_from_ring_um": die_from_ring,
         "die_from_core_um": die_from_core,
         "ring_rows": {edge: {"pads": len(rows[edge]), "pad_length_um": lengths[edge][0],

@@ -20,7 +20,7 @@ endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_ARGS)
 
 SYNTH_SETTINGS = VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND LIB_FILES ADDITIONAL_LIBS DONT_USE_CELLS \
-  ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL SYNTH_ARGS
+  ABC_AREA ABC_CLOCK_PERIOD_IN_PS SYNTH_HIERARCHICAL SYNTH_ARGS SYNTH_CANONICALIZE_TCL
 FLOORPLAN_SETTINGS = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES ADDITIONAL_LEFS \
   FOOTPRINT_TCL MACRO_PLACEMENT_TCL MACRO_PLACE_HALO PDN_TCL POST_PDN_TCL MAKE_TRACKS FASTROUTE_TCL \
   REMOVE_ABC_BUFFERS MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_FLOORPLAN_TCL
@@ -56,7 +56,7 @@ $(SETTINGS_DIR)/%.txt: FORCE
 RTL_FILES = $(or $(VERILOG_FILES),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 CONSTRAINTS = $(or $(SDC_FILE),$(PROJECT_DIR)/constraints/func.sdc)
 
-$(STAMP_DIR)/synth: $(SETTINGS_DIR)/synth.txt $(RTL_FILES) $(CONSTRAINTS)
+$(STAMP_DIR)/synth: $(SETTINGS_DIR)/synth.txt $(RTL_FILES) $(CONSTRAINTS) $(PROJECT_DIR)/flow/hooks/synth_canonicalize.tcl
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	@mkdir -p $(dir $@) && touch $@
@@ -105,7 +105,7 @@ define repair_mode
 	grep REPAIR_MODE $(LOG_DIR)/$(basename $(2)).out
 endef
 
-$(STAMP_DIR)/grt: $(STAMP_DIR)/cts $(SETTINGS_DIR)/route.txt $(addprefix $(PROJECT_DIR)/flow/hooks/,pre_global_route.tcl \
+$(STAMP_DIR)/grt: $(STAMP_DIR)/cts $(SETTINGS_DIR)/route.txt $(addprefix $(PROJECT_DIR)/flow/hooks/,pre_global_route.tcl route_layers.tcl \
   post_global_route.tcl)
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt

@@ -68,3 +68,4 @@ foreach upper $macros {
     }
   }
 }
+

@@ -42,7 +42,7 @@ proc repair_scan_hold {margin} {
     }
     foreach pin $pins {
       set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_hold -net_name scan_hold \
+      insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd3_1 -buffer_name scan_hold -net_name scan_hold_net \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
       incr inserted
     }

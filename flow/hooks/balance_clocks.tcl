@@ -92,7 +92,7 @@ proc balance_tree {label root_net pins window_end window} {
         break
       }
       set location [[sta::sta_to_db_inst [get_cells -of_objects $entry]] getLocation]
-      insert_buffer -load_pins $entry -buffer_cell $chosen -buffer_name clock_balance -net_name clock_balance \
+      insert_buffer -load_pins $entry -buffer_cell $chosen -buffer_name clock_balance -net_name clock_balance_net \
         -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
       incr count
     }
@@ -156,7 +156,7 @@ proc split_clock_fanout {root_pins limit} {
         for {set first 0} {$first < [llength $loads]} {incr first $limit} {
           set group [lrange $loads $first [expr {$first + $limit - 1}]]
           set location [[sta::sta_to_db_inst [get_cells -of_objects [lindex $group 0]]] getLocation]
-          insert_buffer -load_pins $group -buffer_cell $master -buffer_name clock_split -net_name clock_split \
+          insert_buffer -load_pins $group -buffer_cell $master -buffer_name clock_split -net_name clock_split_net \
             -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
           incr count
         }
@@ -244,7 +244,7 @@ proc mux_tap {mux clock functional_input test_input window} {
   set x [ord::dbu_to_microns [expr {([lindex $from 0] + [lindex $to 0]) / 2}]]
   set y [ord::dbu_to_microns [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
   insert_buffer -load_pins [get_pins $mux/$test_input] -buffer_cell sg13g2_buf_8 -location [list $x $y] \
-    -buffer_name clock_mux_tap -net_name clock_mux_tap
+    -buffer_name clock_mux_tap -net_name clock_mux_tap_net
   estimate_parasitics -placement
   set cells 0
   set location [list [ord::dbu_to_microns [lindex $to 0]] [ord::dbu_to_microns [lindex $to 1]]]
@@ -262,7 +262,7 @@ proc mux_tap {mux clock functional_input test_input window} {
       break
     }
     insert_buffer -load_pins [get_pins $mux/$test_input] -buffer_cell $cell -location $location \
-      -buffer_name clock_mux_delay -net_name clock_mux_delay
+      -buffer_name clock_mux_delay -net_name clock_mux_delay_net
     estimate_parasitics -placement
     incr cells
   }

@@ -1,8 +1,4 @@
-# route-time adjustments
-# Less demand on Metal2 and Metal3 keeps detailed routing away from the crowded pin layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source $::env(FLOW_DIR)/hooks/route_layers.tcl
 
 # antenna diodes at the SRAMs
 # The SRAMs' abstracts carry no antenna values, so the router's antenna check cannot count the gate area
