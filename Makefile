@@ -5,6 +5,7 @@ SIGNOFF_OUT = build/signoff
 
 include flow/flow.mk
 include checks.mk
+include handoff.mk
 
 .DEFAULT_GOAL := ci
 
@@ -33,14 +34,16 @@ ci:
 
 # full rebuild and sign-off, outside CI
 # From a clean checkout: the flow to the sealed and filled GDS, the full signoff run, then the project's own
-# checks on the same database. Every step runs even after a failure, and the target fails if any did.
+# checks on the same database. Every step runs even after a failure, and the target fails if any did. Each
+# make below reads the makefiles afresh.
 SIGNOFF_FULL_LOG = build/signoff_full.log
 
 signoff:
 	@mkdir -p build
 	status=0; \
+	$(MAKE) route || status=1; \
 	$(MAKE) gds route-image || status=1; \
 	$(SIGNOFF) run $(CONFIG) --record > $(SIGNOFF_FULL_LOG) 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_FULL_LOG); \
-	$(MAKE) -k check-floorplan scan-check scan-check-final checks report-clocks || status=1; \
+	$(MAKE) -k check-floorplan scan-check scan-check-final checks report-clocks path-compare || status=1; \
 	exit $$status

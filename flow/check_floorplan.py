@@ -103,29 +103,38 @@ def dump(floorplan_odb, placed_odb, out):
 
 
 def macro_crossings(block):
-    """Nets with pins on both sides of a macro, straight across it, with the detour round its nearer end."""
+    """Nets with pins on both sides of a macro, straight across it, with the detour round its nearer open end."""
     dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
     macros = []
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
             bbox = inst.getBBox()
-            macros.append((inst.getName(), bbox.xMin() / dbu, bbox.yMin() / dbu, bbox.xMax() / dbu, bbox.yMax() / dbu))
+            open_ends = []
+            if bbox.xMin() > core.xMin():
+                open_ends.append(bbox.xMin() / dbu)
+            if bbox.xMax() < core.xMax():
+                open_ends.append(bbox.xMax() / dbu)
+            macros.append((inst, bbox.xMin() / dbu, bbox.yMin() / dbu, bbox.xMax() / dbu, bbox.yMax() / dbu, open_ends))
     crossings = []
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         points = []
         for iterm in net.getITerms():
-            if iterm.getInst().getMaster().isBlock():
-                continue
+            inst = iterm.getInst()
             found, x, y = iterm.getAvgXY()
             if not found:
-                box = iterm.getInst().getBBox()
-                x, y = box.xCenter(), box.yCenter()
+                box = inst.getBBox()
+                x, y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+            # a macro's own pin stands just outside the face that it lies on
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                y = box.yMin() - 1 if y - box.yMin() < box.yMax() - y else box.yMax() + 1
             points.append((x / dbu, y / dbu))
         if len(points) < 2:
             continue
-        for name, x0, y0, x1, y1 in macros:
+        for inst, x0, y0, x1, y1, open_ends in macros:
             north = [x for x, y in points if y >= y1 and x0 < x < x1]
             south = [x for x, y in points if y <= y0 and x0 < x < x1]
             if not north or not south:
@@ -133,9 +142,8 @@ def macro_crossings(block):
             detour = 0.0
             for a in north:
                 for b in south:
-                    low, high = min(a, b), max(a, b)
-                    detour = max(detour, 2 * min(low - x0, x1 - high))
-            crossings.append([net.getName(), name, round(detour, 1), net.getSigType(), len(points)])
+                    detour = max(detour, min(abs(a - end) + abs(b - end) - abs(a - b) for end in open_ends))
+            crossings.append([net.getName(), inst.getName(), round(detour, 1), net.getSigType(), len(points)])
     return crossings
 
 
@@ -281,8 +289,10 @@ def check_crossings(layout, failures, notes):
                  f" {CROSSING_FANOUT} pins, which the tree and the repair buffer later")
     for net, macro, detour, _, pins in sorted(long, key=lambda entry: -entry[2])[:10]:
         notes.append(f"crossing: {net} ({pins} pins) over {macro}, detour {detour:g} um")
-    if len(long) > CROSSING_LIMIT:
-        failures.append(f"{len(long)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um,"
+    nets = {entry[0] for entry in long}
+    notes.append(f"{len(nets)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um")
+    if len(nets) > CROSSING_LIMIT:
+        failures.append(f"{len(nets)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um,"
                         f" more than {CROSSING_LIMIT}")
 
 

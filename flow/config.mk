@@ -52,7 +52,7 @@ export REMOVE_ABC_BUFFERS = 1
 export DONT_BUFFER_PORTS = 1
 
 # place
-export PLACE_DENSITY ?= 0.60
+export PLACE_DENSITY ?= 0.72
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/hooks/scan_stitch.tcl
 
 # clock tree

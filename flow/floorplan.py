@@ -63,10 +63,10 @@ PAD_TABLE = {
 MACRO_PLAN = [
     ("survivor_v_i", r"u_lane_v[./]u_tcq_i[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "north", "R0"),
     ("survivor_v_q", r"u_lane_v[./]u_tcq_q[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "north", "R0"),
-    ("survivor_h_i", r"u_lane_h[./]u_tcq_i[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "west", "R0"),
-    ("survivor_h_q", r"u_lane_h[./]u_tcq_q[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "west", "MX"),
-    ("input_buffer_v", r"u_lane_v[./]u_input_buffer[./]u_macro$", "RM_IHPSG13_2P_256x16_c2_bm_bist", "east", "R0"),
-    ("gain_memory_v", r"u_lane_v[./]u_gain_memory[./]u_macro$", "RM_IHPSG13_1P_512x32_c2_bm_bist", "east", "MX"),
+    ("survivor_h_i", r"u_lane_h[./]u_tcq_i[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "west", "MX"),
+    ("survivor_h_q", r"u_lane_h[./]u_tcq_q[./]u_survivor_ram[./]u_macro$", "RM_IHPSG13_2P_256x32_c2_bm_bist", "west", "R0"),
+    ("input_buffer_v", r"u_lane_v[./]u_input_buffer[./]u_macro$", "RM_IHPSG13_2P_256x16_c2_bm_bist", "east", "MX"),
+    ("gain_memory_v", r"u_lane_v[./]u_gain_memory[./]u_macro$", "RM_IHPSG13_1P_512x32_c2_bm_bist", "east", "R0"),
     ("input_buffer_h", r"u_lane_h[./]u_input_buffer[./]u_macro$", "RM_IHPSG13_2P_256x16_c2_bm_bist", "south", "MX"),
     ("gain_memory_h", r"u_lane_h[./]u_gain_memory[./]u_macro$", "RM_IHPSG13_1P_512x32_c2_bm_bist", "south", "MX"),
     ("packer_buffer", r"u_packer[./]u_packer_buffer[./]u_macro$", "RM_IHPSG13_2P_512x32_c2_bm_bist", "east", "MX"),
@@ -226,25 +226,20 @@ def arrangement(width, height, sizes, south_start):
     if boxes["gain_memory_h"][0] + gain_memory[0] + HALO > boxes["packer_buffer"][0]:
         return None
 
-    # each stacked pair faces a shared pin channel
-    gap = 2 * HALO + BAND
-    west_stack = 2 * survivor[1] + gap
-    east_stack = input_buffer[1] + gap + gain_memory[1]
-
-    # the east side from the north row down to the packer buffer sets the bands
+    # Each stacked pair stands back to back, its upper memory facing north and its lower one south, so that
+    # no rows lie between them and each memory's logic sits on its pin side. The band under the north row
+    # takes the larger share, since the V trellis and the H i trellis both face it.
+    west_stack = 2 * survivor[1] + HALO
+    east_stack = input_buffer[1] + HALO + gain_memory[1]
     spare = height - survivor[1] - east_stack - packer_buffer[1] - 4 * HALO
-    if spare < 2 * BAND:
-        return None
-    bands = {"trellis": spare / 2, "east": spare / 2, "gap": gap}
-
-    # west and east stacks share their top
+    bands = {"trellis": 0.6 * spare, "east": 0.4 * spare}
     stack_top = height - survivor[1] - 2 * HALO - bands["trellis"]
     boxes["survivor_h_i"] = (0.0, stack_top - survivor[1])
     boxes["survivor_h_q"] = (0.0, stack_top - west_stack)
     boxes["input_buffer_v"] = (width - input_buffer[0], stack_top - input_buffer[1])
     boxes["gain_memory_v"] = (width - gain_memory[0], stack_top - east_stack)
     bands["west"] = boxes["survivor_h_q"][1] - 2 * HALO - input_buffer[1]
-    if bands["west"] < BAND:
+    if min(bands.values()) < BAND:
         return None
     return boxes, bands
 

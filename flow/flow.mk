@@ -251,3 +251,17 @@ $(SCAN_DIR)/baq_chip_final.v: $(STAMP_DIR)/final
 
 scan-check-final: $(SCAN_DIR)/baq_chip_final.v
 	$(SCAN_CHECK) --netlist $< --work $(SCAN_DIR)/shift_final
+
+# the worst setup endpoints at global route, then the same endpoints on the routed and extracted chip
+PATH_COMPARE = $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/path_compare.tcl CORNERS=slow
+$(REPORTS_DIR)/paths_grt.txt: $(STAMP_DIR)/grt $(PROJECT_DIR)/flow/path_compare.tcl
+	$(PATH_COMPARE) RUN_LOG_NAME_STEM=paths_grt COMPARE_ODB=5_1_grt.odb COMPARE_OUT=$@ > $@.log 2>&1
+	grep -q "path_compare:" $@.log
+
+$(REPORTS_DIR)/paths_final.txt: $(REPORTS_DIR)/paths_grt.txt $(STAMP_DIR)/final
+	$(PATH_COMPARE) RUN_LOG_NAME_STEM=paths_final COMPARE_ODB=6_final.odb COMPARE_ENDPOINTS=$< COMPARE_OUT=$@ > $@.log 2>&1
+	grep -q "path_compare:" $@.log
+
+.PHONY: path-compare
+path-compare: $(REPORTS_DIR)/paths_final.txt
+	paste $(REPORTS_DIR)/paths_grt.txt $(REPORTS_DIR)/paths_final.txt | awk '{printf "%-70s %8s %8s\n", $$1, $$2, $$4}'

@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   if {[$box xMin] == [$core xMin] && [$box yMin] > [$core yMin]} {
     set west_stack_east [expr {max($west_stack_east, [$box xMax])}]
   }
-  if {[$box xMax] == [$core xMax]} {
+  if {[$box xMax] == [$core xMax] && [$box yMin] > [$core yMin]} {
     set east_stack_west [expr {min($east_stack_west, [$box xMin])}]
   }
 }
