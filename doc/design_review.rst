@@ -6,7 +6,9 @@ Each finding below is a case that failed on the plan as first written, the
 fix taken into the plan and the specification, and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument and are
 described in the verification manual. A second reading of the plan later
-added three cases, listed after the first thirteen.
+added three cases, listed after the first thirteen. Rows 17 to 28 come from
+an independent reading of the second floorplan (commit 412035a, run r08)
+against the requirements and the data flow, before the closing run.
 
 Severity is critical where a requirement could not be met as planned and
 major where it would be met only by chance or with rework.
@@ -154,3 +156,95 @@ major where it would be met only by chance or with rework.
      - Valid bits are cleared only by the chip reset, and a block averages
        whenever its word is valid.
      - ``resets`` (soft reset between lines after the averages settled)
+   * - 17
+     - With the H survivor memories facing a shared 60 um channel, the
+       placer put the H trellis in the rows behind each memory (H i
+       registers north of the pair, H q south of it), and 266 nets crossed
+       the pair.
+     - critical
+     - The pair stands back to back, H i facing north and H q south, and
+       the place density is 0.72, so that each memory's logic gathers on
+       its pin side.
+     - floorplan check (crossing count), run r08: 117 nets at the pair
+       against 266; closing run r09
+   * - 18
+     - The V input buffer and gain memory stack split the V sample capture,
+       block statistics and range gain across it (38 long crossings).
+     - major
+     - The input buffer faces north onto the V trellis band, the gain
+       memory south.
+     - floorplan check, run r08: 11 nets at the stack
+   * - 19
+     - The first crossing check treated macro ends at the core edge as open
+       and left out the macros' own pins, so it counted 317 nets where 372
+       crossed.
+     - major
+     - Closed ends and macro pins are counted.
+     - floorplan check and its bad layout, run r08
+   * - 20
+     - The trellis straps took any macro flush with the east edge for the
+       east stack, so the corner packer buffer cut the doubled TopMetal1
+       straps short.
+     - major
+     - Only macros above the south edge count.
+     - IR drop in signoff and the project's IR margin check, run r09
+   * - 21
+     - The global route closure over the SRAMs left a 10 um border open on
+       every face, along which guides could still cross a macro.
+     - major
+     - Only the pin face keeps its strip.
+     - worst-path comparison of global route with the routed chip
+       (``make path-compare``), run r09
+   * - 22
+     - The clk_core trunk reaches the sinks north of the west pair only
+       round its east end or through the strip between core and pads.
+     - major
+     - The tree builder's route is kept; insertion and skew are measured in
+       both modes.
+     - clock insertion and skew script, run r09
+   * - 23
+     - The clk_sample pad faces the back of the V i survivor memory, and
+       the H sample capture registers lie south of the west pair.
+     - minor
+     - No change; the net enters through the strip between core and pads.
+     - signoff port skew and slack in both modes, run r09
+   * - 24
+     - Most V pad nets face the north survivor memories rather than the
+       gap between them, and H pad nets face the west pair, so they run in
+       the 31 um strip between the core and the pads (free on Metal2 to
+       Metal5). The plan's statement that H pad nets cross the pair on
+       Metal5, which runs east and west, was wrong.
+     - major
+     - The strip is a routing resource in the physical design manual, and
+       the statement is corrected there.
+     - signoff input port budgets at the slow corner, run r09
+   * - 25
+     - The south edge is a row of SRAMs from x 430 um to the southeast
+       corner, so ``scan_en``, ``test_mode`` and the ring pads face macros
+       and the configuration ring sits north of them, not beside its pads.
+     - minor
+     - Accepted: the ring runs at 25 MHz and ``scan_en`` is buffered by the
+       repair. The 75 um gap between the H gain memory and the packer
+       buffer stays free of blockages.
+     - signoff slack in both modes and the scan shift check, run r09
+   * - 26
+     - Output pads ``out_data[12:6]``, ``out_data[15:13]``, ``out_valid``
+       and ``clk_out`` face the V east stack, so their nets differ in length
+       by up to about 1.2 mm, against a window of -0.5 to 4.0 ns to
+       ``clk_out``.
+     - major
+     - The output window is measured at every corner on the routed chip.
+     - output window script, run r09
+   * - 27
+     - The plan's revision called the corner packer buffer "flush with the
+       east edge, as first planned", where the first plan put logic between
+       it and the pads.
+     - minor
+     - The physical design manual describes the corner placement.
+     - document review only
+   * - 28
+     - The global placer's regions did not hold a fence for the H trellis
+       (3,939 of 4,572 registers left outside it, then ``DPL-0017``).
+     - minor
+     - No fences are used.
+     - run r08

@@ -24,3 +24,4 @@ Records
    r05_route_experiment
    r06_first_full_pass
    r07_eco_patches
+   r08_floorplan

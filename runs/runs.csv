@@ -6,3 +6,4 @@ r04,2cd0d4b,global placement,,,,,,52250,963229,1754.9,2460,"4 states with scan, 
 r05,4db6036+,global route (experiment),0.00 (GRT estimate),0,,,not run,52250,,1749.6,2455,"scan, tree, antenna repair; 7,833 slew, 11 fanout, 20 cap violations at GRT; detailed route not finished in the session"
 r06,e567839,full sign-off (SIGNOFF FAIL),-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,"59,109 markers (minimum area, Metal2 spacing, density)",52250,1146350,1754.9,2460,"tree in both modes, ECO with full re-route, seal ring and fill; 24 checks pass, fail: rtl, routing, drc, slack, electrical; IR 0.75% VDD, power 137 mW on test=virus"
 r07,bc449c3,GDS and sign-off without decks,-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,not run,52250,1146350,1754.9,2460,"r06 with the ECO writing its database before extraction: routing rules pass, routing top_layer only (bond pad pins)"
+r08,107cd02,global placement (412035a: global route),-0.53 (global route estimate of 412035a),-1.40,,0,,51939,,1754.9,2460,"floorplan variants judged by crossing nets at placement (375 to 136); back-to-back SRAM pairs and place density 0.72 chosen; global route closed over the SRAMs"
