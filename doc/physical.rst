@@ -73,6 +73,14 @@ and the core lies at (352.32, 351.54) to (2,107.20, 2,109.24).
 The macros alone would fit a core of 1,466 um, set by the north row (two
 702.83 um memories and a 60 um gap).
 
+This outline was frozen with the RTL and is kept by ``floorplan.py``
+(``FROZEN_CORE``, ``FROZEN_DIE``), which stops if a netlist no longer fits
+it. The second macro plan below takes fewer rows for halos (the south row
+and the stacked pairs stand one halo apart), and synthesis now keeps the
+RTL names of register arrays, which gave 0.9% less cell area, so the same
+core holds the cells at 49.4% utilization (954,776 um² of cells); 53%
+would need a core of 1,719.36 x 1,719.90 um.
+
 Pad ring
 --------
 
@@ -154,190 +162,67 @@ between macro and edge.
        to south below Metal5.
    * - ``u_lane_h.u_tcq_i.u_survivor_ram.u_macro``
      - west
-     - R0
-     - Upper half of the west stack, pins facing the shared channel.
+     - MX
+     - Upper half of the west pair, pins facing north onto the band under
+       the north row, where the H i trellis lies beside the V i trellis.
    * - ``u_lane_h.u_tcq_q.u_survivor_ram.u_macro``
      - west
-     - MX
-     - Lower half of the west stack. The channel (140 um) opens east onto
-       the H trellis. H pad nets cross the stack on Metal5 or pass below.
+     - R0
+     - Lower half of the west pair, one halo below the upper memory, pins
+       facing south onto the H q trellis and the H gain stage.
    * - ``u_lane_v.u_input_buffer.u_macro``
      - east
-     - R0
-     - Upper half of the east stack, at the height of the west stack.
+     - MX
+     - Upper half of the east pair, at the height of the west pair, pins
+       facing north onto the V sample capture.
    * - ``u_lane_v.u_gain_memory.u_macro``
      - east
-     - MX
-     - Lower half of the east stack. The shared channel opens west.
+     - R0
+     - Lower half of the east pair, one halo below, pins facing south onto
+       the V gain stage.
    * - ``u_lane_h.u_input_buffer.u_macro``,
        ``u_lane_h.u_gain_memory.u_macro``
      - south
      - MX
      - One row, pins facing north, starting a halo east of the ``clk_core``
        pad so that the clock enters the core at the southwest corner
-       unobstructed.
+       unobstructed, the second memory one halo from the first.
    * - ``u_packer.u_packer_buffer.u_macro``
      - east
      - MX
-     - South part of the east side, 150 um in from the east edge, so that
-       the packer and output port lie between it and the output pads.
-       Pins face north onto the band below the V gain memory.
+     - Southeast corner, flush with the east and south edges, pins facing
+       north onto the packer and the output port. It stands 75 um from the
+       H gain memory, a gap that the two halos cover.
 
-The vertical budget of the east side fixes the bands left for logic. From
-the north edge down, it holds the north row, the east stack with its
-channel, the packer buffer and the south row, each pair separated by two
-halos and a band of placeable rows. Each band is at least 60 um, and the
-spare height goes half to the V trellis band under the north row and a
-quarter each to the bands above and below the packer buffer (217, 138 and
-138 um at the current size).
+Each stacked pair stands back to back, so that no rows lie between its
+memories and each memory's logic sits on its pin side. With a shared pin
+channel instead (the first plan), the trellis of a lane filled the rows
+behind each memory, which the placer takes for near, and 266 nets crossed
+the west pair against 117 now (run r08). The vertical budget of the east
+side fixes the bands: from the north edge down it holds the north row, the
+V trellis band, the east pair, the band above the packer buffer and the
+packer buffer, with two halos between each. The spare height goes 60% to
+the trellis band, which the V trellis and the H i trellis share, and 40% to
+the band above the packer buffer (524 and 349 um at the current size).
 
-``flow/macros.tcl`` adds a soft placement blockage at the open end of every
-shared pin channel, that is, between two macros whose pin edges face each
-other across at most 180 um (two halos and 100 um). It is as deep as two
-halos and as high as the channel, and keeps global placement from packing
-cells where the channel's wiring fans out. The west and east stacks each
-get one.
+No signal layer crosses an SRAM from north to south: the memories obstruct
+Metal1 to Metal3, Metal5 runs east and west, and the narrow Metal4 gaps
+between their supply straps are too close to the straps for a wire.
+Global route would still count those gaps, so ``flow/hooks/route_layers.tcl``
+sets the capacity of Metal2 to Metal4 over each macro to zero, except a
+10 um strip along its pin face. The 31 um strip between the core and the
+pads is free on Metal2 to Metal5 (the core ring is on TopMetal1 and
+TopMetal2), and pad nets that face a macro run in it.
 
-Power grid
-----------
-
-Core supply enters through the six VDD and six VSS pads. A ring on
-TopMetal1 and TopMetal2 around the core joins the pads' supply rails, and
-straps cover the core down to the Metal1 rails of the rows. Signals route
-on Metal2 to Metal5 only, so the two top metals carry the grid alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Layer
-     - Width
-     - Pitch
-   * - Core ring, 4 um from the core, 4 um between nets
-     - TopMetal1 (vertical sides), TopMetal2 (horizontal sides)
-     - 10 um
-     - one pair
-   * - Straps, vertical
-     - TopMetal1
-     - 2.2 um
-     - 75.6 um per net, VDD and VSS 37.8 um apart
-   * - Straps, horizontal
-     - TopMetal2
-     - 2.2 um
-     - 75.6 um per net
-   * - Rails
-     - Metal1
-     - 0.44 um
-     - every row
-   * - SRAM stripes, horizontal over each macro
-     - Metal5
-     - 2.0 um
-     - 10 um per pair, 3 um between nets
-
-TopMetal1 straps reach Metal1 through via stacks. The SRAMs block Metal1 to
-Metal4 and take their supply on upright Metal4 pins (``VDD!``,
-``VDDARRAY!``, ``VSS!``) across their width. A macro grid puts Metal5
-stripes across each macro, with vias down to those pins and up to the
-TopMetal1 straps that pass over it. ``VDD!`` and ``VDDARRAY!`` both join
-VDD.
-
-The trellis arrays switch hardest and lie along the north and the west, so
-the grid carries a second pair of straps a quarter pitch from each regular
-pair there. TopMetal2 gets them across the band between the top of the
-west and east stacks and the bottom of the north row, and TopMetal1 from
-the west edge to halfway between the west and east stacks. Both regions
-are found from the placed macros. After placement, the arrays lay inside
-them: the V add-compare-select cells between y = 1,720 and 1,901 um, in a
-band from 1,668 to 1,965 um, and the H add-compare-select and branch
-metric cells west of x = 1,161 um, against a limit of 1,369 um (tenth to
-ninetieth percentile of their positions).
-
-``check_power_grid`` runs on VDD and VSS after the grid is built
-(without standard cells) and again on the placed design. Both report every
-shape connected.
-
-Clock plan
-----------
-
-``clk_core`` enters at the southwest corner, and most of its sinks are in
-the trellis arrays along the north and the west. The tree is built with
-clusters of at most 8 sinks (``CTS_CLUSTER_SIZE``), since the kit's fanout
-limit of 8 applies to clock nets too, and with root buffers 200 um apart
-(``CTS_BUF_DISTANCE``). The targets are an insertion delay of at most
-3.5 ns from the pad and a skew of at most 0.6 ns in both modes.
-``clk_sample`` enters at the northwest corner and reaches the capture
-registers and the output registers as one tree behind its clock
-multiplexer. The tree step and its hooks (``flow/hooks/pre_cts.tcl``,
-``post_cts.tcl`` and ``balance_clocks.tcl``) do the following, in order:
-
-1. Before the tree, the scan enable's net (about 7,800 scan flop pins) is
-   buffered, since the functional SDC holds ``scan_en`` at 0 and the
-   placement repair left it unbuffered.
-2. After the tree, the SDC is read again against the built tree, and three
-   delay cells go between the forwarding inverter and the ``clk_out`` pad
-   (the recorder window, see the output window check).
-3. The trunk: the nets of the first buffer levels from the ``clk_core``
-   pad that carry only buffers get a double-width, double-spacing rule
-   (``clock_trunk``); 19 nets, 8,767 um of half-perimeter.
-4. Fanout: loads past 8 on a tree buffer's net move, 8 at a time, onto a
-   buffer of the same type (24 buffers).
-5. Shift balance at the clock multiplexers: in ``shift`` each multiplexer
-   passes ``clk_core`` to the sample or ring registers, and the tree
-   builder had hung its test input on a leaf, 0.5 ns late. The test input
-   moves to an earlier net of the same branch, through a buffer, and delay
-   cells bring it to the arrival at which the other clock's registers land
-   in the middle of the ``clk_core`` window. The sample tree is deeper than
-   the core tree (its registers come 2.24 ns after the multiplexer input),
-   so the sample multiplexer's input is taken at the pad itself and still
-   arrives late; the ``clk_core`` window then ends at the latest
-   shift-mode sample register instead of the latest core register.
-6. Branch balance: tree nodes whose registers all arrive before the window
-   get delay cells at their input, parents first, within a window of
-   0.35 ns for ``clk_core`` and 0.3 ns for ``clk_sample``.
-7. Setup and hold repair at both corners with the functional SDC, then
-   legalisation.
-
-The project's clock check (``make clock-tree``) gave, on the tree database
-with placement estimates: insertion 3.412 ns and skew 0.474 ns in
-``func``, insertion 3.412 ns and skew 0.511 ns in ``shift``. The figures on
-the routed database are in the run table.
-
-Scan shift mode
----------------
-
-The flow repairs one set of constraints at a time, so the shift mode gets
-sessions of its own after the tree step (``flow/repair_mode.tcl``, run by
-the ``cts`` target): shift-mode hold repair, then functional setup and hold
-repair again, then a shift-mode report. Hold misses at the scan data inputs
-(``SCD``), which only shift reads, are mended by delay cells on the input
-pin's own branch, so that no functional path is slowed; the chain heads at
-the scan-in pads need about 3 ns, since the tester drives them at the pin
-with 0 ns of hold against a clock that reaches the flops 3.4 ns later. In
-``func``, ``scan_en`` at 0 makes ``SCD`` unused, but the cells' ``SCD``
-checks carry no condition, so ``constraints/func.sdc`` bounds the paths to
-``SCD`` by the shift period instead of the functional one (its comment
-gives the reason and the proof).
-
-.. list-table:: Repair after the tree (placement estimates, run r06)
-   :header-rows: 1
-
-   * - Session
-     - Before
-     - After
-   * - ``shift``, hold (315 delay cells at scan inputs, then repair)
-     - -2.746 ns, 227 endpoints
-     - +0.069 ns
-   * - ``func``, setup and hold
-     - +0.012 ns setup, +0.099 ns hold
-     - unchanged
-   * - ``shift``, report only
-     - +0.069 ns hold, setup met
-     -
+The floorplan check counts, on the placed database, the nets of at most 32
+pins that have pins on both sides of a macro, straight across it, and whose
+way round the macro's nearer open end is more than 100 um longer. Wider
+nets (clocks, ``scan_en``, reset) are split by the tree and the repair.
 
 Placement
 ---------
 
-Global and detailed placement run at a target density of 0.60, timing- and
+Global and detailed placement run at a target density of 0.72, timing- and
 routability-driven, with both corners loaded. The table gives the state of
 the placed chip at the slow corner with ideal clocks and placement
 parasitics, before any setup or hold repair.
