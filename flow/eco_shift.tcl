@@ -7,10 +7,10 @@
 #   net's driver was legalised on the far side of an SRAM, and its wire runs round the macro, since no
 #   vertical signal layer crosses one. signoff holds clock-pin slew to 150 ps at the typical corner; at the
 #   slow corner loaded here that is about 0.22 ns.
-# It then routes the whole chip again from a new global route. Routing only the touched nets failed twice:
-# the router re-reads its own jogs at off-grid macro and pad pins as non-orthogonal wires (DRT-1010), and
-# with the guides of every net it routed all nets over the old wires (371,000 violations after three passes).
+# It then routes the nets that either round left without wires, from global guides updated incrementally,
+# and keeps every other net's wires, so that the routes which the first round was timed on stay as they are.
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
 set ::clock_tree_built 1
@@ -18,14 +18,6 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
-
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
-}
 
 proc eco_summary {label} {
   puts [format "ECO2 %s setup %.3f hold %.3f setup_violations %d hold_violations %d" $label \
@@ -45,9 +37,12 @@ proc slow_clock_nets {limit} {
   return $nets
 }
 
-extract 5_5_eco_shift_before
+read_spef $::env(RESULTS_DIR)/5_5_eco_shift_before.spef
 eco_summary before
 remove_fillers
+source $::env(FLOW_DIR)/hooks/route_layers.tcl
+global_route -start_incremental
+set before [eco_snapshot]
 
 # clock nets with slow edges at their registers
 set clock_buffers 0
@@ -89,21 +84,16 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 puts "ECO2: $scan_cells delay cells on scan data inputs"
-detailed_placement
+eco_legalise $before
 check_placement -verbose
 
-# the whole chip is routed again
-source $::env(FLOW_DIR)/hooks/route_layers.tcl
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-}
-puts "ECO2: wires of $rerouted nets removed"
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt -congestion_iterations 30 -verbose
-pin_access
+# changed nets and those of the first round
+set changed [eco_changed_nets $before]
+eco_remove_wires $changed
+puts "ECO2: [llength $changed] nets changed"
+global_route -end_incremental
+puts "ECO2: [llength [eco_unrouted_nets]] nets to route"
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_shift_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
@@ -122,7 +112,8 @@ check_placement -verbose
 # The database is written before the extraction, which drops the router's patches (a run that wrote it after
 # showed 8,400 Metal2 minimum-area faults in signoff's routing check).
 write_db $::env(RESULTS_DIR)/5_5_eco_shift.odb
-extract 5_5_eco_shift_after
+eco_extract 5_5_eco_shift_after
+read_spef $::env(RESULTS_DIR)/5_5_eco_shift_after.spef
 eco_summary after
 puts "ECO2 after: [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW)]] clock nets with register clock pins over $::env(ECO_CLOCK_SLEW) ns"
 report_checks -path_delay min -group_path_count 3 -format end

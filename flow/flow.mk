@@ -115,12 +115,16 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
-# timing ECO on the routed database (flow/eco.tcl, then flow/eco_shift.tcl, which routes the chip again): it
-# starts from the routed and filled database each time, so that it can be run again, and its result takes the
-# place of 5_route.odb
+# timing ECO on the routed database (flow/eco.tcl, then flow/eco_shift.tcl, which routes the nets that either
+# round changed): it starts from the routed and filled database each time, so that it can be run again, and its
+# result takes the place of 5_route.odb
 ECO_SETUP_MARGIN ?= 0.05
 ECO_CLOCK_SLEW ?= 0.22
-$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl hooks/route_layers.tcl)
+$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_route.tcl \
+  hooks/route_layers.tcl)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_IN=5_3_fillcell.odb \
+	  ECO_EXTRACT=5_4_eco_before > $(LOG_DIR)/5_4_eco_extract.out 2>&1
+	grep -q ECO_EXTRACT_DONE $(LOG_DIR)/5_4_eco_extract.out
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_IN=5_3_fillcell.odb \
 	  ECO_SDC=5_route.sdc ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) > $(LOG_DIR)/5_4_eco.out 2>&1
 	grep -q ECO_DONE $(LOG_DIR)/5_4_eco.out

@@ -1,0 +1,128 @@
+# ECO bookkeeping shared by eco.tcl and eco_shift.tcl
+# Each round keeps the wires of the nets that it leaves alone, so that eco_shift.tcl routes only the nets
+# without wires.
+
+# The tree and scan hooks named the nets of their inserted buffers after the buffers, and insert_buffer
+# numbers both from one counter, so some nets carry the name of an instance. A SPEF names both, and its
+# reader then takes such a net's internal nodes for instance pins, so those nets are renamed first.
+proc eco_rename_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      $net rename ${name}_net
+      incr renamed
+    }
+  }
+  return $renamed
+}
+
+# extract_parasitics rewrites every net's wire as one ordered path and drops the router's patches. This
+# router misreads such a path where it turns into an end point with an extension, as at off-grid SRAM and
+# pad pins (DRT-1010, a non-orthogonal wire), so no database is written after an extraction: a round reads
+# the SPEF of its input, extracted in the session before it.
+proc eco_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# cells and pins before an edit
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Cells that kept their master are LOCKED while the new and resized ones are legalised round them, so
+# that no routed neighbour moves.
+proc eco_legalise {snapshot} {
+  set cells [lindex $snapshot 0]
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins changed or moved
+proc eco_changed_nets {snapshot} {
+  lassign $snapshot cells nets
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    set pins {}
+    set moved 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set cell [$inst getName]
+      lappend pins $cell/[[$iterm getMTerm] getName]
+      if {![dict exists $cells $cell]
+          || [dict get $cells $cell] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set moved 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    if {$moved || ![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
+# The incremental global route has already removed the wires of the nets that it routed again.
+proc eco_remove_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+proc eco_unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# parasitics of the first round's input
+if {[info exists ::env(ECO_EXTRACT)]} {
+  read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
+  puts "ECO extract: [eco_rename_nets] nets renamed apart from instances"
+  eco_extract $::env(ECO_EXTRACT)
+  puts ECO_EXTRACT_DONE
+}
