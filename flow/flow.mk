@@ -142,21 +142,25 @@ $(STAMP_DIR)/final: $(STAMP_DIR)/eco
 
 # final GDS
 # The seal ring and the fill are added to the streamed GDS alone, in its top cell. The kit's filler fills
-# the metals inside the seal ring, and fill_front_end.py the Activ and GatPoly, which the kit's own
-# script takes far too long for on this die.
+# TopMetal1 and TopMetal2 inside the seal ring, fill_metal.py Metal1 to Metal5 and fill_front_end.py the
+# Activ and GatPoly. The kit's own Metal fill leaves Metal2 under its density minimum and its Activ fill
+# takes far too long on this die.
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 DIE_SIZE = $(word 3,$(shell sed -n 's/^DIE_AREA: //p' $(SETTINGS_DIR)/floorplan.txt))
 
-$(STAMP_DIR)/gds: $(STAMP_DIR)/final $(PROJECT_DIR)/flow/fill_front_end.py
+$(STAMP_DIR)/gds: $(STAMP_DIR)/final $(PROJECT_DIR)/flow/fill_metal.py $(PROJECT_DIR)/flow/fill_front_end.py
 	$(ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(RESULTS_DIR)/6_1_merged.gds \
 	  -rd output=$(RESULTS_DIR)/6_2_sealed.gds -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
 	  > $(LOG_DIR)/6_2_sealring.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(RESULTS_DIR)/6_3_metal_fill.gds \
-	  $(RESULTS_DIR)/6_2_sealed.gds > $(LOG_DIR)/6_3_metal_fill.log 2>&1
-	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill_front_end.py -rd input=$(RESULTS_DIR)/6_3_metal_fill.gds \
-	  -rd output=$(RESULTS_DIR)/6_final.gds > $(LOG_DIR)/6_4_front_end_fill.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(RESULTS_DIR)/6_3_top_metal_fill.gds $(RESULTS_DIR)/6_2_sealed.gds \
+	  > $(LOG_DIR)/6_3_top_metal_fill.log 2>&1
+	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill_metal.py -rd input=$(RESULTS_DIR)/6_3_top_metal_fill.gds \
+	  -rd output=$(RESULTS_DIR)/6_4_metal_fill.gds > $(LOG_DIR)/6_4_metal_fill.log 2>&1
+	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill_front_end.py -rd input=$(RESULTS_DIR)/6_4_metal_fill.gds \
+	  -rd output=$(RESULTS_DIR)/6_final.gds > $(LOG_DIR)/6_5_front_end_fill.log 2>&1
 	@touch $@
 
 # clock arrivals, skew and the recorder window, one corner to a session
