@@ -34,7 +34,7 @@ def um(value):
 seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 inside = seal.holes().merged().sized(-um(SEAL_MARGIN))
 if inside.is_empty():
-    raise SystemExit("fill_front_end: no seal ring in the top cell")
+    raise RuntimeError("fill_front_end: no seal ring in the top cell")
 # Only cells with front-end layers keep the fill out. The seal ring itself is left to its inner edge,
 # and via cells hold metal only.
 front_end = [layout.layer(*layer) for layer in (ACTIV, (5, 0), (6, 0), (7, 0), (14, 0), (31, 0))]
