@@ -78,13 +78,17 @@ Checks
      - PASS on ``6_final.odb`` of run r06 with its SPEF: c - d from
        0.514 ns (fast) to 2.229 ns (slow), worst margins 1.014 ns and
        1.771 ns.
-   * - utilization
-     - 53% standard-cell utilization at the floorplan.
+   * - utilization and crossings
+     - 53% standard-cell utilization at the floorplan, or at most that in
+       the outline frozen with the RTL; no net of up to 32 pins straight
+       across a macro with a detour over 100 um (goal), at most 136
+       (the closing run's count, held so that it cannot grow).
      - ``flow/check_floorplan.py`` in ``make check-floorplan``, which also
-       holds the macros, halos and pins to the plan.
+       holds the macros, halos and pins to the plan, on the placed database.
      - ``tests/cases/floorplan_bad_layout.json`` in
-       ``make check-floorplan-bad``.
-     - PASS at 52.8% on the first placed database.
+       ``make check-floorplan-bad`` (137 crossing nets among its faults).
+     - PASS on the placed database of run r09: utilization 49.4% in the
+       frozen outline, 136 crossing nets; the goal of none is open.
    * - ``virus-power``
      - The virus's netlist power exceeds the sustained workload's.
      - Verilator runs of ``+test=workload`` and ``+test=virus`` on one gate
