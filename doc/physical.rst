@@ -267,29 +267,41 @@ no antenna values. After it, the stock repair and antenna repair with a
 ratio margin of 30 run. Detailed routing follows with fill cells only (no
 decap, which breaks M1.b).
 
-The ECO stage (``make eco``) starts from the routed and filled database:
+The ECO stage (``make eco``) starts from the routed and filled database
+and routes only what it changes:
 
-1. ``flow/eco.tcl``, functional mode: nets named like an instance are
-   renamed (a SPEF of such a chip does not read back), the chip is timed on
-   parasitics extracted from its wires, and slew, capacitance, setup (with
-   0.05 ns of margin) and hold are repaired and legalised.
-2. ``flow/eco_shift.tcl``, shift mode: delay cells at scan data inputs with
-   hold misses, a buffer beside the registers of each clock net whose
-   clock pins see more than 0.22 ns of slew at slow, then a new global
-   route and a full detailed route of the chip, antenna repair, fill cells,
-   and the database written before extraction.
+1. ``flow/eco_route.tcl`` extracts the routed chip's parasitics in a
+   session of its own and writes no database. ``extract_parasitics``
+   rewrites each net's wire as one path, and the detailed router then
+   refuses that path at the off-grid SRAM and pad pins (DRT-1010), so no
+   database may be written after an extraction in the same session.
+2. ``flow/eco.tcl``, functional mode: on those parasitics, with the nets
+   that it changes estimated from an incremental global route, it repairs
+   slew, capacitance, setup (0.05 ns of margin) and hold, legalises with
+   the unchanged cells locked, and writes its database before extracting
+   for the second round.
+3. ``flow/eco_shift.tcl``, shift mode: delay cells at scan data inputs
+   with hold misses, and a buffer beside the registers of each clock net
+   whose clock pins see more than 0.22 ns of slew at slow. The wires of
+   every net that either round changed are destroyed, global route
+   finishes incrementally, and one detailed route, the antenna repair and
+   the fill cells follow. The database is written before extraction.
 
-Routing only the touched nets failed, so the second round routes the whole
-chip again; the new routes no longer match the first round's repair (run
-r06: -2.26 ns before the ECO, -0.09 ns after its repair, -1.17 ns in the
-final report after the re-route). ``make gds`` then streams the GDS, adds
-the kit's seal ring, fills Metal1 to TopMetal2 with the kit's filler
-(without its Activ step, which takes too long on this die) and Activ and
-GatPoly with ``flow/fill_front_end.py`` (Activ 42.3%, GatPoly 19.8% in run
-r06). Metal2 reached 34.3% over the die against 35%, and six to nine
-800 um windows over the core stay under 25% on Metal2 to Metal5: the kit's
-metal fill does not reach the required density, and a fill of the project's
-own is open.
+On run r07's database the two rounds routed 510 of about 69,700 nets with
+0 violations, and the routed chip read -0.309 ns against the first round's
+estimate of +0.069 ns, where r06's full re-route had read -1.17 ns.
+
+``make gds`` then streams the GDS and adds the kit's seal ring. The kit's
+filler fills only TopMetal1 and TopMetal2 (``-rd no_activ -rd no_metal``).
+``flow/fill_metal.py`` fills Metal1 to Metal5 with squares of 1 to 5 um on
+the fill datatype, 0.45 um apart, kept out of the seal ring, the pads and
+bond pads, and the outlines of cells and SRAMs on their own layers. It
+keeps 1.0 um from drawn Metal1, 0.6 um from Metal2 and Metal3 and 1.5 um
+from Metal4 and Metal5 (Metal2 cannot keep more and still reach 35%). The
+rule values are those of the kit's layout rules (SG13G2 Open Source Layout
+Rules, sections 5.16 to 5.18). ``flow/fill_front_end.py`` fills Activ and
+GatPoly (42.3% and 19.8%). The signed-off parasitics come from the routed
+database, without the fill.
 
 Flow
 ----
