@@ -219,6 +219,142 @@ pins that have pins on both sides of a macro, straight across it, and whose
 way round the macro's nearer open end is more than 100 um longer. Wider
 nets (clocks, ``scan_en``, reset) are split by the tree and the repair.
 
+Power grid
+----------
+
+Core supply enters through the six VDD and six VSS pads. A ring on
+TopMetal1 and TopMetal2 around the core joins the pads' supply rails, and
+straps cover the core down to the Metal1 rails of the rows. Signals route
+on Metal2 to Metal5 only, so the two top metals carry the grid alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Layer
+     - Width
+     - Pitch
+   * - Core ring, 4 um from the core, 4 um between nets
+     - TopMetal1 (vertical sides), TopMetal2 (horizontal sides)
+     - 10 um
+     - one pair
+   * - Straps, vertical
+     - TopMetal1
+     - 2.2 um
+     - 75.6 um per net, VDD and VSS 37.8 um apart
+   * - Straps, horizontal
+     - TopMetal2
+     - 2.2 um
+     - 75.6 um per net
+   * - Rails
+     - Metal1
+     - 0.44 um
+     - every row
+   * - SRAM stripes, horizontal over each macro
+     - Metal5
+     - 2.0 um
+     - 10 um per pair, 3 um between nets
+
+TopMetal1 straps reach Metal1 through via stacks. The SRAMs block Metal1 to
+Metal4 and take their supply on upright Metal4 pins (``VDD!``,
+``VDDARRAY!``, ``VSS!``) across their width. A macro grid puts Metal5
+stripes across each macro, with vias down to those pins and up to the
+TopMetal1 straps that pass over it. ``VDD!`` and ``VDDARRAY!`` both join
+VDD.
+
+The trellis arrays switch hardest and lie along the north and the west, so
+the grid carries a second pair of straps a quarter pitch from each regular
+pair there. TopMetal2 gets them across the band between the top of the
+west and east stacks and the bottom of the north row, and TopMetal1 from
+the west edge to halfway between the west and east stacks. Both regions
+are found from the placed macros. After placement, the arrays lay inside
+them: the V add-compare-select cells between y = 1,720 and 1,901 um, in a
+band from 1,668 to 1,965 um, and the H add-compare-select and branch
+metric cells west of x = 1,161 um, against a limit of 1,369 um (tenth to
+ninetieth percentile of their positions).
+
+``check_power_grid`` runs on VDD and VSS after the grid is built
+(without standard cells) and again on the placed design. Both report every
+shape connected.
+
+Clock plan
+----------
+
+``clk_core`` enters at the southwest corner, and most of its sinks are in
+the trellis arrays along the north and the west. The tree is built with
+clusters of at most 8 sinks (``CTS_CLUSTER_SIZE``), since the kit's fanout
+limit of 8 applies to clock nets too, and with root buffers 200 um apart
+(``CTS_BUF_DISTANCE``). The targets are an insertion delay of at most
+3.5 ns from the pad and a skew of at most 0.6 ns in both modes.
+``clk_sample`` enters at the northwest corner and reaches the capture
+registers and the output registers as one tree behind its clock
+multiplexer. The tree step and its hooks (``flow/hooks/pre_cts.tcl``,
+``post_cts.tcl`` and ``balance_clocks.tcl``) do the following, in order:
+
+1. Before the tree, the scan enable's net (about 7,800 scan flop pins) is
+   buffered, since the functional SDC holds ``scan_en`` at 0 and the
+   placement repair left it unbuffered.
+2. After the tree, the SDC is read again against the built tree, and three
+   delay cells go between the forwarding inverter and the ``clk_out`` pad
+   (the recorder window, see the output window check).
+3. The trunk: the nets of the first buffer levels from the ``clk_core``
+   pad that carry only buffers get a double-width, double-spacing rule
+   (``clock_trunk``); 19 nets, 8,767 um of half-perimeter.
+4. Fanout: loads past 8 on a tree buffer's net move, 8 at a time, onto a
+   buffer of the same type (24 buffers).
+5. Shift balance at the clock multiplexers: in ``shift`` each multiplexer
+   passes ``clk_core`` to the sample or ring registers, and the tree
+   builder had hung its test input on a leaf, 0.5 ns late. The test input
+   moves to an earlier net of the same branch, through a buffer, and delay
+   cells bring it to the arrival at which the other clock's registers land
+   in the middle of the ``clk_core`` window. The sample tree is deeper than
+   the core tree (its registers come 2.24 ns after the multiplexer input),
+   so the sample multiplexer's input is taken at the pad itself and still
+   arrives late; the ``clk_core`` window then ends at the latest
+   shift-mode sample register instead of the latest core register.
+6. Branch balance: tree nodes whose registers all arrive before the window
+   get delay cells at their input, parents first, within a window of
+   0.35 ns for ``clk_core`` and 0.3 ns for ``clk_sample``.
+7. Setup and hold repair at both corners with the functional SDC, then
+   legalisation.
+
+The project's clock check (``make clock-tree``) gave, on the tree database
+with placement estimates: insertion 3.412 ns and skew 0.474 ns in
+``func``, insertion 3.412 ns and skew 0.511 ns in ``shift``. The figures on
+the routed database are in the run table.
+
+Scan shift mode
+---------------
+
+The flow repairs one set of constraints at a time, so the shift mode gets
+sessions of its own after the tree step (``flow/repair_mode.tcl``, run by
+the ``cts`` target): shift-mode hold repair, then functional setup and hold
+repair again, then a shift-mode report. Hold misses at the scan data inputs
+(``SCD``), which only shift reads, are mended by delay cells on the input
+pin's own branch, so that no functional path is slowed; the chain heads at
+the scan-in pads need about 3 ns, since the tester drives them at the pin
+with 0 ns of hold against a clock that reaches the flops 3.4 ns later. In
+``func``, ``scan_en`` at 0 makes ``SCD`` unused, but the cells' ``SCD``
+checks carry no condition, so ``constraints/func.sdc`` bounds the paths to
+``SCD`` by the shift period instead of the functional one (its comment
+gives the reason and the proof).
+
+.. list-table:: Repair after the tree (placement estimates, run r06)
+   :header-rows: 1
+
+   * - Session
+     - Before
+     - After
+   * - ``shift``, hold (315 delay cells at scan inputs, then repair)
+     - -2.746 ns, 227 endpoints
+     - +0.069 ns
+   * - ``func``, setup and hold
+     - +0.012 ns setup, +0.099 ns hold
+     - unchanged
+   * - ``shift``, report only
+     - +0.069 ns hold, setup met
+     -
+
 Placement
 ---------
 
