@@ -273,6 +273,56 @@ band from 1,668 to 1,965 um, and the H add-compare-select and branch
 metric cells west of x = 1,161 um, against a limit of 1,369 um (tenth to
 ninetieth percentile of their positions).
 
+Drop at the virus power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff's power check on ``test=virus`` (run r10, typical corner) puts
+74.9 mW on the core's VDD net, 62.4 mA at 1.2 V. The six VDD pads share it
+at about 10.4 mA each, and the largest current in any segment of the grid
+is 14.3 mA, at a pad's connection to the ring. Inside the core, the current
+spreads over 23 regular TopMetal1 straps per net (2.7 mA each on average)
+and through their via stacks down to the Metal1 rails of the 465 rows, so a
+via stack carries a few microamperes. The budget from pad to rail is 1.6% of
+1.2 V, 19.2 mV, at the virus power, and 24 mV at 1.25 times it.
+
+.. list-table:: Static drop, run r10 (signoff's solution; 1.25 times by linear scaling)
+   :header-rows: 1
+
+   * - Region
+     - VDD
+     - VSS
+     - VDD at 1.25 x
+     - VSS at 1.25 x
+   * - whole die
+     - 8.02 mV (0.67%)
+     - 7.52 mV (0.63%)
+     - 10.03 mV (0.84%)
+     - 9.39 mV (0.78%)
+   * - trellis band under the north row (V trellis and H i trellis)
+     - 8.02 mV
+     - 6.95 mV
+     - 10.03 mV
+     - 8.69 mV
+   * - densest clock buffers (43 in 100 um at x 1,200, y 1,150 um)
+     - 7.44 mV
+     - 6.40 mV
+     - 9.31 mV
+     - 8.00 mV
+
+.. image:: images/ir_VDD.png
+   :alt: static VDD voltage over the die, run r10
+
+The worst VDD node lies at (1,633, 1,384) um and the worst VSS node at
+(1,641, 1,342) um, beside the northwest corner of the V input buffer: the
+middle of the die, where the current of the trellis band and of the packer
+meets, farthest from the pads on every edge. Neither sits at a strap's end
+(the doubled TopMetal1 straps end at x = 1,371 um) nor under a clock buffer
+cluster, whose drop is 0.6 mV smaller. The drop is well inside the budget,
+so the grid and the tree were left as they are. The maps are drawn by
+``make ir-maps`` (``scripts/ir_map.py``) from signoff's node voltages, and
+the figures above are its summary. The H q trellis, south of the west pair,
+lies outside the regions that the script reports and inside the die figure.
+
 ``check_power_grid`` runs on VDD and VSS after the grid is built
 (without standard cells) and again on the placed design. Both report every
 shape connected.
