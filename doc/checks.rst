@@ -43,8 +43,8 @@ Checks
      - ``tests/cases/check_fourstate_bad.patch`` removes the reset of
        ``active`` in ``output_port``, applied to a copy under
        ``build/checks``.
-     - PASS on the RTL with 4 trellis states: 0 unknown samples in 24,000
-       strobes, sweep done at 4,487 ns. The bad copy fails with
+     - PASS on the RTL with 4 trellis states (run r10): 0 unknown samples
+       in 24,000 strobes, sweep done at 4,487 ns. The bad copy fails with
        ``out_valid`` at X from 277.9 ns.
    * - ``clock-tree``
      - ``clk_core`` insertion delay at most 3.5 ns from its pad and skew at
@@ -57,8 +57,10 @@ Checks
        judged, since signoff holds port registers to their mean. A net with
        more than 32 register clock pins means that no tree is built.
      - ``3_place.odb``, which has no tree.
-     - PASS on ``6_final.odb`` of run r06 with its SPEF: insertion
-       3.228 ns, skew 0.491 ns in ``func`` and 0.561 ns in ``shift``.
+     - FAIL on ``6_final.odb`` of run r10 with its SPEF: insertion
+       3.107 ns, skew 0.541 ns in ``func`` and 0.746 ns in ``shift``, where
+       the ``clk_sample`` registers arrive from 2.36 ns through the
+       multiplexer tap. Run r06 passed (3.228 ns, 0.491 and 0.561 ns).
        ``3_place.odb`` fails with 1,643 register clock pins on
        ``clk_core_in``. Earlier figures of this check (run r05: 2.214 ns,
        0.754 ns) were low: it estimated parasitics before propagating the
@@ -75,9 +77,9 @@ Checks
        late c against the early d.
      - A window of 1.0 to 1.5 ns, which cannot hold 0.5 ns of margin on
        both sides.
-     - PASS on ``6_final.odb`` of run r06 with its SPEF: c - d from
-       0.514 ns (fast) to 2.229 ns (slow), worst margins 1.014 ns and
-       1.771 ns.
+     - PASS on ``6_final.odb`` of run r10 with its SPEF: c - d from
+       0.511 ns (fast) to 2.295 ns (slow), worst margins 1.011 ns and
+       1.705 ns.
    * - utilization and crossings
      - 53% standard-cell utilization at the floorplan, or at most that in
        the outline frozen with the RTL; no net of up to 32 pins straight
@@ -98,8 +100,8 @@ Checks
        corner for each activity in the same way, with the SPEF when there
        is one. At least 95% of the pins must be annotated.
      - Each run judged with the other's activity (``--swap``).
-     - PASS on the netlist of ``6_final.odb`` of run r06 with its SPEF:
-       virus 137.9 mW, workload 126.4 mW (ratio 1.090), typical corner.
+     - PASS on the netlist of ``6_final.odb`` of run r10 with its SPEF:
+       virus 133.4 mW, workload 122.1 mW (ratio 1.092), typical corner.
    * - ``ir-margin``
      - Static IR drop at most 2% (24 mV) on VDD and on VSS at 1.25 times
        the virus power.
@@ -121,7 +123,7 @@ Checks
        105 um inside the die edge, fails. Supply pins are left out.
      - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
        and a pin away from the bond pads.
-     - PASS on run r07's DEF: no signal wire above Metal5, 62 port pins,
+     - PASS on run r10's DEF: no signal wire above Metal5, 62 port pins,
        all at bond pads.
 
 Running the checks

@@ -766,8 +766,9 @@ bound c - d to the window -0.5 to 4.0 ns.
 
 ``make output-window`` measures c - d on the final database at the slow,
 typical and fast corners, for the worst bit on each side, and requires
-0.5 ns of margin to each end of the window. The measured window is given
-in the README's targets table (run r09).
+0.5 ns of margin to each end of the window. On run r10's final database
+c - d lies between 0.511 ns (fast corner) and 2.295 ns (slow corner), 1.011
+and 1.705 ns inside the window.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -905,7 +906,7 @@ synchronizer in each domain. A domain leaves reset on edges of its clock,
 so each clock must run for its domain to leave reset. No minimum pulse
 width is specified. The project's four-state check, an RTL simulation,
 holds ``rst_n`` low for 200 ns with the three clocks running and finds no
-control output at X or Z after reset (run r06). While any stream logic is
+control output at X or Z after reset (run r10). While any stream logic is
 in reset, ``out_valid`` is 0, and ``out_data`` is 0 whenever ``out_valid``
 is 0.
 
@@ -959,7 +960,7 @@ outputs pass through a multiplexer ahead of their ``out_data`` pads.
    * - Chain
      - Scan input
      - Scan output
-     - Flops (run r06)
+     - Flops (run r10)
    * - 0
      - ``h_i[0]``
      - ``out_data[0]``
@@ -980,8 +981,8 @@ outputs pass through a multiplexer ahead of their ``out_data`` pads.
 The ports of each chain are fixed, but the flops and their order are
 chosen at placement. The flops are sorted along a Hilbert curve over the
 core and cut into four chains that differ by one flop at most, each
-synchronizer's first stage placed right before its second. The closing run
-may therefore change the lengths. The flow writes the chains to
+synchronizer's first stage placed right before its second, so another
+placement may change the lengths. The flow writes the chains to
 ``results/ihp-sg13g2/baq_chip/base/scan_chains.json`` in its build
 folder, each with its scan input and output, its length and its flops from
 the scan input on. This file is not part of the hand-off.
@@ -989,7 +990,7 @@ the scan input on. This file is not part of the hand-off.
 ``make scan-check`` simulates a shift through all four chains of the placed
 netlist at gate level, and ``make scan-check-final`` does the same on the
 final netlist with the clock tree and the ECO's delay cells. Both passed in
-run r06. ``make scan-check-bad`` must fail on a chain that skips one flop.
+run r10. ``make scan-check-bad`` must fail on a chain that skips one flop.
 
 The shift constraints run ``clk_core`` at 40 ns (25 MHz) with the same
 uncertainty, derates, loads and drivers as the functional mode. The tester
@@ -1017,16 +1018,16 @@ scales linearly with the current.
 
    * - Figure
      - Limit
-     - Run r06
+     - Run r10
    * - power on ``test=virus``, sign-off
      - reported
      - 137 mW
    * - virus against workload (``make virus-power``)
      - virus above workload
-     - 137.9 mW against 126.4 mW
+     - 133.4 mW against 122.1 mW
    * - static IR drop at the virus power, sign-off
      - 1.6%
-     - 0.75% on VDD (8.95 mV), 0.59% on VSS
+     - 0.67% on VDD (8.02 mV), 0.63% on VSS (7.52 mV)
    * - static IR drop at 1.25 times the virus power (``make ir-margin``)
      - 2% (24 mV)
      - 0.93%
@@ -1111,10 +1112,10 @@ Known limits
 - The timing models cover the functional mode only. No model of the shift
   mode is written, and ``scan_en`` and ``test_mode`` carry no arcs.
 - The models time ``out_valid`` and ``out_data`` from ``clk_sample``, and
-  the arcs of ``clk_out`` refer to ``clk_out`` itself (run r06's hand-off),
+  the arcs of ``clk_out`` refer to ``clk_out`` itself (run r10's hand-off),
   so the relation of the outputs to ``clk_out`` cannot be read from them.
   The output window under Recorder outputs gives it.
-- In the hand-off written from run r06's database, each input bit carries
+- In the hand-off written from run r10's database, each input bit carries
   its pad's input capacitance (0.244 pF in the slow model), while the bus
   entries (``h_i``, ``h_q``, ``v_i``, ``v_q``, ``out_data``), the outputs
   and the supply pins carry 0.
@@ -1136,6 +1137,4 @@ Open items
 
 The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
-paragraph and targets table give the state of the latest full run. The
-run r06 figures in this chapter give way to the closing run's, which the
-README records.
+paragraph and targets table give the state of the latest full run, r10.
