@@ -33,8 +33,13 @@ if {[info exists ::env(COMPARE_ENDPOINTS)] && [file exists $::env(COMPARE_ENDPOI
     lappend endpoints [get_full_name [get_property $path endpoint]]
   }
 }
+# an endpoint is a register pin or an output port
 foreach endpoint $endpoints {
-  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+  set target [get_pins -quiet $endpoint]
+  if {![llength $target]} {
+    set target [get_ports $endpoint]
+  }
+  set path [lindex [find_timing_paths -to $target -path_delay max] 0]
   puts $out [format "%s %.3f" $endpoint [get_property $path slack]]
 }
 close $out
