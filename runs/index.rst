@@ -25,3 +25,5 @@ Records
    r06_first_full_pass
    r07_eco_patches
    r08_floorplan
+   r09_closing_run
+   r10_eco_trunk_nets

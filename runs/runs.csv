@@ -7,3 +7,5 @@ r05,4db6036+,global route (experiment),0.00 (GRT estimate),0,,,not run,52250,,17
 r06,e567839,full sign-off (SIGNOFF FAIL),-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,"59,109 markers (minimum area, Metal2 spacing, density)",52250,1146350,1754.9,2460,"tree in both modes, ECO with full re-route, seal ring and fill; 24 checks pass, fail: rtl, routing, drc, slack, electrical; IR 0.75% VDD, power 137 mW on test=virus"
 r07,bc449c3,GDS and sign-off without decks,-1.865 (signoff),-92.7 over 110 endpoints,+0.007,0,not run,52250,1146350,1754.9,2460,"r06 with the ECO writing its database before extraction: routing rules pass, routing top_layer only (bond pad pins)"
 r08,107cd02,global placement (412035a: global route),-0.53 (global route estimate of 412035a),-1.40,,0,,51939,,1754.9,2460,"floorplan variants judged by crossing nets at placement (375 to 136); back-to-back SRAM pairs and place density 0.72 chosen; global route closed over the SRAMs"
+r09,107cd02 (ECO and fill of 1ac363f),full sign-off (DRC decks partial),-0.213 (signoff),over 2 endpoints,+0.024 (ECO),0,"density clean; M2.d 7, M3.d 12, M4.d 5 at ECO clock nets; other decks partial",51939,,1754.9,2460,"closing make signoff from a clean checkout; ECO repair held (-0.107 to +0.314 estimated); 12 clock trunk nets left open by the ECO fail routing, LVS and parasitics"
+r10,b1730e1,full sign-off without a verdict (DRC decks not finished),-0.206 (signoff),over 2 endpoints,+0.037 (ECO2 shift),0,density clean; other decks not finished,51939,,1754.9,2460,"r09's routed database with the ECO routing every non-default-rule net whole: routing, LVS, parasitics, rtl, power, IR pass; 1 slew and 5 capacitance pins; clock slew 192.69 ps at typical; shift skew 0.746 ns; machine stopped before the verdict"
