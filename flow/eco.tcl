@@ -20,7 +20,7 @@ proc eco_summary {label} {
 }
 
 puts "ECO: [eco_rename_nets] nets renamed apart from instances"
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_parasitics 5_4_eco_before
 eco_summary before
 
 # The resizer times the nets that it changes on their incremental global routes, and the others on the
@@ -29,9 +29,12 @@ remove_fillers
 source $::env(FLOW_DIR)/hooks/route_layers.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_read_parasitics 5_4_eco_before
 set before [eco_snapshot]
-repair_design
+# Slew and capacitance are repaired with a margin, since the changed nets are timed on global-route estimates
+# and the second round routes them again: run r10 ended with 5 nets up to 336 fF against 300 fF and one SRAM
+# data input at 0.606 ns against 0.595 ns.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_legalise $before

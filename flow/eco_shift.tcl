@@ -1,12 +1,17 @@
-# second ECO round on the routed database: scan shift hold, clock-pin slew, and the route
+# second ECO round on the routed database: scan shift skew and hold, clock-pin slew, and the route
 # The first round (eco.tcl) sees the functional SDC only and places its cells. This one reads the shift SDC,
 # with parasitics extracted from the routed wires (those of the first round's cells are stale or missing), and
-# - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
-#   functional path passes (as flow/repair_mode.tcl does before routing);
+# - delays the test input of each clock multiplexer, so that the registers of clk_sample and clk_ring, which
+#   take clk_core through it in shift, land on the middle of the clk_core registers' spread. The tree stage
+#   set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived from
+#   2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
 # - gives each clock net whose register clock pins see a slow edge a buffer beside its registers. Such a
 #   net's driver was legalised on the far side of an SRAM, and its wire runs round the macro, since no
-#   vertical signal layer crosses one. signoff holds clock-pin slew to 150 ps at the typical corner; at the
-#   slow corner loaded here that is about 0.22 ns.
+#   vertical signal layer crosses one. signoff holds clock-pin slew to 150 ps at the typical corner, which
+#   this session loads beside slow and fast (CORNERS), and a net is also taken where its slow-corner slew
+#   passes ECO_CLOCK_SLEW;
+# - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
+#   functional path passes (as flow/repair_mode.tcl does before routing).
 # It then routes the nets that either round left without wires, from global guides updated incrementally,
 # and keeps every other net's wires, so that the routes which the first round was timed on stay as they are.
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -25,11 +30,34 @@ proc eco_summary {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
 }
 
-proc slow_clock_nets {limit} {
+# clock pins of registers, memories and clock gates
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -filter "ref_name=~*lgcp*" *] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction==input && lib_pin_name==CLK"]
+  }
+  return $pins
+}
+
+# The slowest edge at a pin at the typical corner, from report_slews, which prints each edge's slews as
+# min:max; get_property gives the slowest over all corners.
+proc typical_slew {pin} {
+  # with_output_to_variable runs its body outside this procedure, so the command carries the pin itself
+  with_output_to_variable report [list report_slews -scenes typ $pin]
+  if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+) v ([-0-9.e]+):([-0-9.e]+)} $report -> r1 r2 f1 f2]} {
+    error "ECO2: report_slews of [get_full_name $pin] not read: $report"
+  }
+  return [expr {max($r1, $r2, $f1, $f2)}]
+}
+
+proc slow_clock_nets {limit typical_limit} {
   set nets [dict create]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [clock_sink_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $limit} {
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $limit || [typical_slew $pin] > $typical_limit} {
       set net [get_nets -of_objects $pin]
       dict set nets [get_full_name $net] $net
     }
@@ -37,16 +65,116 @@ proc slow_clock_nets {limit} {
   return $nets
 }
 
-read_spef $::env(RESULTS_DIR)/5_5_eco_shift_before.spef
+# register clock pins below a net, through tree buffers, inverters, delay cells and clock gates
+proc clock_sinks_below {net} {
+  set sinks {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_property $cell ref_name]
+      if {[regexp {^sg13g2_(buf|dlygate|inv|lgcp|slgcp)} $master]} {
+        set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$output ne ""} {
+          lappend stack $output
+        }
+      } else {
+        lappend sinks [get_full_name $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+# clk_core arrivals at register clock pins from the clock's pad, as the project's clock-tree check takes
+# them (memories apart), for the given pins or for every such pin when none are given
+proc shift_arrivals {{only {}}} {
+  set origin [get_property [get_pins pad_clk_core/pad] arrival_max_rise]
+  set result [dict create]
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    if {[llength $only] && ![dict exists $only $name]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && abs($arrival) < 1e6} {
+      dict set result $name [expr {$arrival - $origin}]
+    }
+  }
+  return $result
+}
+
+proc spread {arrivals} {
+  set earliest 1e9
+  set latest -1e9
+  dict for {pin arrival} $arrivals {
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+# Delay cells at a multiplexer's test input, until its registers' spread is centred on that of the clk_core
+# registers that no multiplexer feeds. Only the test input, which clk_core drives in shift, is delayed, so
+# the functional clock through the other input keeps its timing.
+set ::tap_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.12}
+proc centre_mux_tap {mux test_input core_pins} {
+  set group [dict create]
+  foreach pin [clock_sinks_below [get_nets -of_objects [get_pins $mux/X]]] {
+    dict set group $pin 1
+  }
+  lassign [spread [shift_arrivals $core_pins]] core_earliest core_latest
+  set target [expr {($core_earliest + $core_latest) / 2.0}]
+  set input [get_pins $mux/$test_input]
+  set location [[sta::sta_to_db_inst [get_cells $mux]] getLocation]
+  set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  lassign [spread [shift_arrivals $group]] first last
+  set start_first $first
+  set start_last $last
+  set cells 0
+  for {set round 0} {$round < 8} {incr round} {
+    set need [expr {$target - ($first + $last) / 2.0}]
+    set chosen ""
+    foreach {cell delay} $::tap_cells {
+      if {$delay <= $need + 0.04} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$need < 0.06 || $chosen eq ""} {
+      break
+    }
+    insert_buffer -load_pins $input -buffer_cell $chosen -location $location \
+      -buffer_name eco_tap_delay -net_name eco_tap_delay_net
+    incr cells
+    lassign [spread [shift_arrivals $group]] first last
+  }
+  puts [format "ECO2 tap %s: %d registers from %.3f-%.3f to %.3f-%.3f ns with %d delay cells; clk_core registers %.3f-%.3f ns" \
+    $mux [dict size $group] $start_first $start_last $first $last $cells $core_earliest $core_latest]
+}
+
+proc shift_skew {label} {
+  lassign [spread [shift_arrivals]] earliest latest
+  puts [format "ECO2 %s shift arrivals %.3f to %.3f ns, skew %.3f ns" $label $earliest $latest [expr {$latest - $earliest}]]
+}
+
+eco_read_parasitics 5_5_eco_shift_before
 eco_summary before
+shift_skew before
 remove_fillers
 source $::env(FLOW_DIR)/hooks/route_layers.tcl
 global_route -start_incremental
 set before [eco_snapshot]
 
+
 # clock nets with slow edges at their registers
 set clock_buffers 0
-dict for {name net} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
+dict for {name net} [slow_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] {
   set loads [get_pins -of_objects $net -filter "direction==input"]
   set x 0
   set y 0
@@ -61,6 +189,25 @@ dict for {name net} [slow_clock_nets $::env(ECO_CLOCK_SLEW)] {
   incr clock_buffers
 }
 puts "ECO2: $clock_buffers clock nets get a buffer beside their registers"
+
+# clk_core registers that no multiplexer feeds, then each multiplexer's test input
+set muxed [dict create]
+set muxes {u_clk_sample_mux.u_cell u_clk_ring_mux.u_cell}
+foreach mux $muxes {
+  foreach pin [clock_sinks_below [get_nets -of_objects [get_pins $mux/X]]] {
+    dict set muxed $pin 1
+  }
+}
+set core_pins [dict create]
+dict for {pin arrival} [shift_arrivals] {
+  if {![dict exists $muxed $pin]} {
+    dict set core_pins $pin 1
+  }
+}
+foreach mux $muxes {
+  centre_mux_tap $mux A1 $core_pins
+}
+shift_skew "after the taps"
 
 # scan data inputs
 set scan_cells 0
@@ -121,8 +268,9 @@ check_placement -verbose
 # showed 8,400 Metal2 minimum-area faults in signoff's routing check).
 write_db $::env(RESULTS_DIR)/5_5_eco_shift.odb
 eco_extract 5_5_eco_shift_after
-read_spef $::env(RESULTS_DIR)/5_5_eco_shift_after.spef
+eco_read_parasitics 5_5_eco_shift_after
 eco_summary after
-puts "ECO2 after: [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW)]] clock nets with register clock pins over $::env(ECO_CLOCK_SLEW) ns"
+shift_skew after
+puts "ECO2 after: [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)]] clock nets with clock pins over $::env(ECO_CLOCK_SLEW) ns at slow or $::env(ECO_CLOCK_SLEW_TYP) ns at typical"
 report_checks -path_delay min -group_path_count 3 -format end
 puts ECO2_DONE

@@ -28,6 +28,7 @@ PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS GPL_TIMING_DRIVEN GPL_ROUTABILI
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TREE_SDC_FILE \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CLOCK_TRUNK_LEVELS CLOCK_OUT_DELAY_CELLS \
   CLOCK_CORE_WINDOW CLOCK_SAMPLE_WINDOW
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SLEW_TYP ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RC_MAX ECO_RC_MIN
 ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR FILL_CELLS \
   MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION
 
@@ -118,9 +119,18 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt
 # timing ECO on the routed database (flow/eco.tcl, then flow/eco_shift.tcl, which routes the nets that either
 # round changed): it starts from the routed and filled database each time, so that it can be run again, and its
 # result takes the place of 5_route.odb
-ECO_SETUP_MARGIN ?= 0.05
-ECO_CLOCK_SLEW ?= 0.22
-$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_route.tcl \
+# The setup margin covers the changed nets, which are timed on their global routes. Slew and capacitance are
+# repaired to 20% inside the limits (run r10: up to 12% over once routed). A clock pin is mended at 0.22 ns at
+# slow or 0.135 ns at typical, 10% inside signoff's 150 ps. The RC factors are signoff's maximum and minimum
+# RC against the nominal extraction rules, about 11% either way ('signoff help timing').
+export ECO_SETUP_MARGIN ?= 0.1
+export ECO_CLOCK_SLEW ?= 0.22
+export ECO_CLOCK_SLEW_TYP ?= 0.135
+export ECO_SLEW_MARGIN ?= 20
+export ECO_CAP_MARGIN ?= 20
+export ECO_RC_MAX ?= 1.11
+export ECO_RC_MIN ?= 0.89
+$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(SETTINGS_DIR)/eco.txt $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_route.tcl \
   hooks/route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_IN=5_3_fillcell.odb \
 	  ECO_EXTRACT=5_4_eco_before > $(LOG_DIR)/5_4_eco_extract.out 2>&1
@@ -130,7 +140,8 @@ $(STAMP_DIR)/eco: $(STAMP_DIR)/route $(addprefix $(PROJECT_DIR)/flow/,eco.tcl ec
 	grep -q ECO_DONE $(LOG_DIR)/5_4_eco.out
 	grep "^ECO" $(LOG_DIR)/5_4_eco.out
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift ECO_IN=5_4_eco.odb \
-	  ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) > $(LOG_DIR)/5_5_eco_shift.out 2>&1
+	  ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	  ECO_CLOCK_SLEW_TYP=$(ECO_CLOCK_SLEW_TYP) CORNERS="slow fast typ" > $(LOG_DIR)/5_5_eco_shift.out 2>&1
 	grep -q ECO2_DONE $(LOG_DIR)/5_5_eco_shift.out
 	grep "^ECO2" $(LOG_DIR)/5_5_eco_shift.out
 	cp $(RESULTS_DIR)/5_5_eco_shift.odb $(RESULTS_DIR)/5_route.odb
