@@ -31,14 +31,37 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics 5_4_eco_before
 set before [eco_snapshot]
+
+# Clock nets with slow edges at their clock pins get a buffer beside their loads first, so that the hold
+# and setup repair below see the clock as it will be. The typical corner is loaded for this (CORNERS), since
+# signoff holds clock-pin slew to 150 ps there; run r12 buffered two such nets in the shift round, after
+# the functional repair, and left 7 functional hold misses at the buffered registers' scan inputs.
+puts "ECO: [eco_clock_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] clock nets get a buffer beside their loads"
+estimate_parasitics -global_routing
+eco_read_parasitics 5_4_eco_before
+
 # Slew and capacitance are repaired with a margin, since the changed nets are timed on global-route estimates
 # and the second round routes them again: run r10 ended with 5 nets up to 336 fF against 300 fF and one SRAM
 # data input at 0.606 ns against 0.595 ns.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+
+# A resized cell's nets are timed on their global-route estimate, which can read far shorter than the routed
+# wire: in run r12, two resized buffers took the worst path from -0.451 to +0.106 ns, and the routed chip
+# read -0.233 ns. So after each repair the extracted parasitics are read again, which puts back the routed
+# wires of every net that kept its name, and the repair goes on while setup still misses its margin.
+for {set round 0} {$round < 4} {incr round} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  eco_read_parasitics 5_4_eco_before
+  set worst [sta::worst_slack -max]
+  puts [format "ECO setup round %d: %.3f ns on the extracted wires of the unchanged nets" $round $worst]
+  if {$worst >= $::env(ECO_SETUP_MARGIN) / 2.0} {
+    break
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_legalise $before
 check_placement -verbose
+eco_read_parasitics 5_4_eco_before
 eco_summary repaired
 
 # global guides of the changed nets, and their wires off

@@ -142,6 +142,63 @@ proc eco_unrouted_nets {} {
   return $nets
 }
 
+# clock pins of registers, memories and clock gates
+proc clock_sink_pins {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -quiet -filter "ref_name=~*lgcp*" *] {
+    lappend pins {*}[get_pins -of_objects $cell -filter "direction==input && lib_pin_name==CLK"]
+  }
+  return $pins
+}
+
+# The slowest edge at a pin at the typical corner, from report_slews, which prints each edge's slews as
+# min:max; get_property gives the slowest over all corners.
+proc typical_slew {pin} {
+  # with_output_to_variable runs its body outside this procedure, so the command carries the pin itself
+  with_output_to_variable report [list report_slews -scenes typ $pin]
+  if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+) v ([-0-9.e]+):([-0-9.e]+)} $report -> r1 r2 f1 f2]} {
+    error "ECO2: report_slews of [get_full_name $pin] not read: $report"
+  }
+  return [expr {max($r1, $r2, $f1, $f2)}]
+}
+
+proc slow_clock_nets {limit typical_limit} {
+  set nets [dict create]
+  foreach pin [clock_sink_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {$slew > $limit || [typical_slew $pin] > $typical_limit} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return $nets
+}
+
+# A sg13g2_buf_16 beside the loads of each clock net whose clock pins see a slow edge. Such a net's driver was
+# legalised on the far side of an SRAM, and its wire runs round the macro, since no vertical signal layer
+# crosses one. Returns the number of buffers.
+proc eco_clock_buffers {limit typical_limit} {
+  set clock_buffers 0
+  dict for {name net} [slow_clock_nets $limit $typical_limit] {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set x 0
+    set y 0
+    foreach pin $loads {
+      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+      set x [expr {$x + [lindex $location 0]}]
+      set y [expr {$y + [lindex $location 1]}]
+    }
+    set count [llength $loads]
+    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    incr clock_buffers
+  }
+  return $clock_buffers
+}
+
 # parasitics of the first round's input
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_db $::env(RESULTS_DIR)/$::env(ECO_IN)

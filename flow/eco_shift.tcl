@@ -1,19 +1,16 @@
-# second ECO round on the routed database: scan shift skew and hold, clock-pin slew, and the route
-# The first round (eco.tcl) sees the functional SDC only and places its cells. This one reads the shift SDC,
-# with parasitics extracted from the routed wires (those of the first round's cells are stale or missing), and
+# second ECO round on the routed database: scan shift skew and hold, and the route
+# The first round (eco.tcl) sees the functional SDC only, buffers slow clock nets and places its cells. This
+# one reads the shift SDC, with parasitics extracted from the routed wires (those of the first round's cells
+# are stale or missing), and
 # - delays the test input of each clock multiplexer, so that the registers of clk_sample and clk_ring, which
-#   take clk_core through it in shift, land on the middle of the clk_core registers' spread. The tree stage
-#   set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived from
-#   2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
-# - gives each clock net whose register clock pins see a slow edge a buffer beside its registers. Such a
-#   net's driver was legalised on the far side of an SRAM, and its wire runs round the macro, since no
-#   vertical signal layer crosses one. signoff holds clock-pin slew to 150 ps at the typical corner, which
-#   this session loads beside slow and fast (CORNERS), and a net is also taken where its slow-corner slew
-#   passes ECO_CLOCK_SLEW;
+#   take clk_core through it in shift, land nearer the middle of the clk_core registers' spread. The tree
+#   stage set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived
+#   from 2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
 # - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
 #   functional path passes (as flow/repair_mode.tcl does before routing).
 # It then routes the nets that either round left without wires, from global guides updated incrementally,
 # and keeps every other net's wires, so that the routes which the first round was timed on stay as they are.
+# The typical corner is loaded beside slow and fast (CORNERS) for the closing count of slow clock pins.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -28,41 +25,6 @@ proc eco_summary {label} {
   puts [format "ECO2 %s setup %.3f hold %.3f setup_violations %d hold_violations %d" $label \
     [sta::worst_slack -max] [sta::worst_slack -min] \
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-}
-
-# clock pins of registers, memories and clock gates
-proc clock_sink_pins {} {
-  set pins [all_registers -clock_pins]
-  foreach cell [get_cells -quiet -filter "ref_name=~*lgcp*" *] {
-    lappend pins {*}[get_pins -of_objects $cell -filter "direction==input && lib_pin_name==CLK"]
-  }
-  return $pins
-}
-
-# The slowest edge at a pin at the typical corner, from report_slews, which prints each edge's slews as
-# min:max; get_property gives the slowest over all corners.
-proc typical_slew {pin} {
-  # with_output_to_variable runs its body outside this procedure, so the command carries the pin itself
-  with_output_to_variable report [list report_slews -scenes typ $pin]
-  if {![regexp {\^ ([-0-9.e]+):([-0-9.e]+) v ([-0-9.e]+):([-0-9.e]+)} $report -> r1 r2 f1 f2]} {
-    error "ECO2: report_slews of [get_full_name $pin] not read: $report"
-  }
-  return [expr {max($r1, $r2, $f1, $f2)}]
-}
-
-proc slow_clock_nets {limit typical_limit} {
-  set nets [dict create]
-  foreach pin [clock_sink_pins] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
-    }
-    if {$slew > $limit || [typical_slew $pin] > $typical_limit} {
-      set net [get_nets -of_objects $pin]
-      dict set nets [get_full_name $net] $net
-    }
-  }
-  return $nets
 }
 
 # register clock pins below a net, through tree buffers, inverters, delay cells and clock gates
@@ -119,9 +81,24 @@ proc spread {arrivals} {
   return [list $earliest $latest]
 }
 
+# the worst hold slack in shift at an endpoint other than a scan data input (those get delay cells below)
+proc worst_hold_off_scan {} {
+  foreach path [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
+    if {![string match */SCD [get_full_name [get_property $path endpoint]]]} {
+      return [get_property $path slack]
+    }
+  }
+  return 1.0
+}
+
 # Delay cells at a multiplexer's test input, until its registers' spread is centred on that of the clk_core
 # registers that no multiplexer feeds. Only the test input, which clk_core drives in shift, is delayed, so
-# the functional clock through the other input keeps its timing.
+# the functional clock through the other input keeps its timing. A later clock at those registers costs hold
+# on the paths into them from the input ports, which the tester drives right after the clock in shift and
+# which no delay cell may lengthen, since the same ports carry the samples in functional mode with little
+# setup to spare. A cell that takes such a hold slack below the lesser of ECO_TAP_HOLD and its value before
+# is taken out again, and the centring stops there (run r12 centred fully and left shift hold at -0.059 ns
+# from v_valid).
 set ::tap_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.12}
 proc centre_mux_tap {mux test_input core_pins} {
   set group [dict create]
@@ -149,8 +126,22 @@ proc centre_mux_tap {mux test_input core_pins} {
     if {$need < 0.06 || $chosen eq ""} {
       break
     }
+    set hold_before [worst_hold_off_scan]
+    set input_net [get_nets -of_objects $input]
     insert_buffer -load_pins $input -buffer_cell $chosen -location $location \
       -buffer_name eco_tap_delay -net_name eco_tap_delay_net
+    set hold_after [worst_hold_off_scan]
+    if {$hold_after < min($hold_before, $::env(ECO_TAP_HOLD))} {
+      set tap_net [get_nets -of_objects $input]
+      set tap_cell [get_cells -of_objects [get_pins -of_objects $tap_net -filter "direction==output"]]
+      puts [format "ECO2 tap %s: %s taken out again, hold off the scan inputs %.3f ns to %.3f ns" \
+        $mux [get_property $tap_cell ref_name] $hold_before $hold_after]
+      disconnect_pin [get_full_name $tap_net] $input
+      connect_pin [get_full_name $input_net] $input
+      delete_instance $tap_cell
+      delete_net $tap_net
+      break
+    }
     incr cells
     lassign [spread [shift_arrivals $group]] first last
   }
@@ -172,23 +163,6 @@ global_route -start_incremental
 set before [eco_snapshot]
 
 
-# clock nets with slow edges at their registers
-set clock_buffers 0
-dict for {name net} [slow_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] {
-  set loads [get_pins -of_objects $net -filter "direction==input"]
-  set x 0
-  set y 0
-  foreach pin $loads {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set x [expr {$x + [lindex $location 0]}]
-    set y [expr {$y + [lindex $location 1]}]
-  }
-  set count [llength $loads]
-  insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
-    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-  incr clock_buffers
-}
-puts "ECO2: $clock_buffers clock nets get a buffer beside their registers"
 
 # clk_core registers that no multiplexer feeds, then each multiplexer's test input
 set muxed [dict create]
