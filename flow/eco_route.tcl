@@ -192,8 +192,28 @@ proc eco_clock_buffers {limit typical_limit} {
       set y [expr {$y + [lindex $location 1]}]
     }
     set count [llength $loads]
+    # The buffer goes at the standard-cell load nearest the loads' centre: the centre itself may lie over an
+    # SRAM, where the placer finds no row (run r13's first try stopped with a floating-point exception there).
+    set cx [expr {$x / $count}]
+    set cy [expr {$y / $count}]
+    set best ""
+    foreach pin $loads {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set location [$inst getLocation]
+      set distance [expr {abs([lindex $location 0] - $cx) + abs([lindex $location 1] - $cy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set site $location
+      }
+    }
+    if {$best eq ""} {
+      error "ECO: clock net $name has no standard-cell load to buffer beside"
+    }
     insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
-      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      -location [list [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]]]
     incr clock_buffers
   }
   return $clock_buffers
