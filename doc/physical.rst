@@ -460,18 +460,44 @@ and routes only what it changes:
    session of its own and writes no database. ``extract_parasitics``
    rewrites each net's wire as one path, and the detailed router then
    refuses that path at the off-grid SRAM and pad pins (DRT-1010), so no
-   database may be written after an extraction in the same session.
+   database may be written after an extraction in the same session. The
+   kit's extraction rules hold one nominal model, and signoff times the
+   slow corner with maximum RC and the fast one with minimum RC, which its
+   corners check notes as the nominal capacitance times 1.12 and 0.88.
+   Each extraction is therefore written three times: at nominal, and with
+   the capacitance scaled by 1.12 (``ECO_RC_MAX``, read on the slow
+   corner) and by 0.88 (``ECO_RC_MIN``, on the fast corner).
 2. ``flow/eco.tcl``, functional mode: on those parasitics, with the nets
    that it changes estimated from an incremental global route, it repairs
-   slew, capacitance, setup (0.05 ns of margin) and hold, legalises with
-   the unchanged cells locked, and writes its database before extracting
-   for the second round.
-3. ``flow/eco_shift.tcl``, shift mode: delay cells at scan data inputs
-   with hold misses, and a buffer beside the registers of each clock net
-   whose clock pins see more than 0.22 ns of slew at slow. The wires of
-   every net that either round changed are destroyed, global route
-   finishes incrementally, and one detailed route, the antenna repair and
-   the fill cells follow. The database is written before extraction.
+   slew and capacitance 20% inside their limits, setup with 0.1 ns of
+   margin and hold. A resized cell's nets are timed on their global-route
+   estimate, which can read far shorter than the routed wire, so after
+   each setup repair the extracted parasitics are read again (they keep
+   every net that kept its name) and the repair goes on while setup misses
+   half its margin, for up to four rounds. It legalises with the unchanged
+   cells locked, and writes its database before extracting for the second
+   round.
+3. ``flow/eco_shift.tcl``, shift mode, with the typical corner loaded
+   beside slow and fast: a ``sg13g2_buf_16`` beside the loads of each
+   clock net whose clock pins see more than 0.22 ns of slew at slow or
+   0.135 ns at typical (signoff's limit is 150 ps at typical); delay cells
+   at the test input of each clock multiplexer, until the registers that
+   take ``clk_core`` through it in shift sit nearer the middle of the
+   ``clk_core`` registers' spread, as far as the shift hold from the input
+   ports allows (a cell that takes that hold below 0.03 ns is taken out
+   again: the ports carry the samples in functional mode with little setup
+   to spare, so their paths cannot be lengthened); then delay cells at
+   scan data inputs with less than 0.2 ns of hold, wider than the flow's
+   0.1 ns since their nets are not yet routed. The wires of every net that
+   either round changed, and of the trunk nets with their non-default
+   rule, are destroyed, global route finishes incrementally, and one
+   detailed route, the antenna repair and the fill cells follow. The
+   database is written before extraction.
+
+Before run r12 the ECO timed the nominal extraction, with no slew or
+capacitance margin and no typical corner: run r10 then read +0.314 ns
+where signoff found -0.206 ns, and ended with 1 slew, 5 capacitance and 2
+typical clock-pin slew misses, and the shift-mode skew at 0.746 ns.
 
 On run r07's database the two rounds routed 510 of about 69,700 nets with
 0 violations, and the routed chip read -0.309 ns against the first round's

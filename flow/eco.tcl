@@ -28,20 +28,9 @@ eco_summary before
 remove_fillers
 source $::env(FLOW_DIR)/hooks/route_layers.tcl
 global_route -start_incremental
-set before [eco_snapshot]
-
-# Clock nets with slow edges at their clock pins get a buffer beside their loads first, so that the hold
-# and setup repair below see the clock as it will be. The typical corner is loaded for this (CORNERS), since
-# signoff holds clock-pin slew to 150 ps there; run r12 buffered two such nets in the shift round, after
-# the functional repair, and left 7 functional hold misses at the buffered registers' scan inputs. The
-# buffers go in before the global-route estimate (inserted after it, the placer's legality query stopped
-# with a floating-point exception), and the incremental route is closed and opened again, so that their
-# nets have guides to be estimated on.
-puts "ECO: [eco_clock_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] clock nets get a buffer beside their loads"
-global_route -end_incremental
-global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics 5_4_eco_before
+set before [eco_snapshot]
 
 # Slew and capacitance are repaired with a margin, since the changed nets are timed on global-route estimates
 # and the second round routes them again: run r10 ended with 5 nets up to 336 fF against 300 fF and one SRAM

@@ -24,20 +24,21 @@ proc eco_rename_nets {} {
 # the SPEF of its input, extracted in the session before it.
 #
 # The kit's extraction rules hold one, nominal, model. signoff times the slow corner with maximum RC and the
-# fast one with minimum RC, each about 11% from nominal ('signoff help timing'), so the extraction is written
-# three times: NAME.spef at nominal (typical), NAME_max.spef scaled by ECO_RC_MAX and NAME_min.spef by
-# ECO_RC_MIN. adjust_rc scales the values in the database cumulatively, so the second factor is relative to
-# the first. Run r10 repaired on nominal parasitics and read +0.314 ns where signoff found -0.206 ns.
+# fast one with minimum RC, which its corners check notes as the nominal capacitance times 1.12 and 0.88
+# (resistance as extracted). The extraction is therefore written three times: NAME.spef at nominal
+# (typical), NAME_max.spef with the capacitance scaled by ECO_RC_MAX and NAME_min.spef by ECO_RC_MIN.
+# adjust_rc scales the values in the database cumulatively, so the second factor is relative to the first.
+# Run r10 repaired on nominal parasitics and read +0.314 ns where signoff found -0.206 ns.
 proc eco_extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   set max $::env(ECO_RC_MAX)
   set min $::env(ECO_RC_MIN)
-  adjust_rc -res_factor $max -cc_factor $max -gndc_factor $max
+  adjust_rc -res_factor 1.0 -cc_factor $max -gndc_factor $max
   write_spef $::env(RESULTS_DIR)/${name}_max.spef
   set step [expr {$min / $max}]
-  adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+  adjust_rc -res_factor 1.0 -cc_factor $step -gndc_factor $step
   write_spef $::env(RESULTS_DIR)/${name}_min.spef
 }
 

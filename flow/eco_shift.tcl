@@ -1,16 +1,16 @@
 # second ECO round on the routed database: scan shift skew and hold, and the route
-# The first round (eco.tcl) sees the functional SDC only, buffers slow clock nets and places its cells. This
+# The first round (eco.tcl) sees the functional SDC only and places its cells. This
 # one reads the shift SDC, with parasitics extracted from the routed wires (those of the first round's cells
 # are stale or missing), and
 # - delays the test input of each clock multiplexer, so that the registers of clk_sample and clk_ring, which
 #   take clk_core through it in shift, land nearer the middle of the clk_core registers' spread. The tree
 #   stage set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived
 #   from 2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
+# - gives each clock net whose clock pins see a slow edge a buffer beside its loads (eco_clock_buffers);
 # - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
 #   functional path passes (as flow/repair_mode.tcl does before routing).
 # It then routes the nets that either round left without wires, from global guides updated incrementally,
 # and keeps every other net's wires, so that the routes which the first round was timed on stay as they are.
-# The typical corner is loaded beside slow and fast (CORNERS) for the closing count of slow clock pins.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -164,6 +164,12 @@ set before [eco_snapshot]
 
 
 
+# Clock nets with slow edges at their clock pins get a buffer beside their loads. signoff holds clock-pin
+# slew to 150 ps at the typical corner, which this session loads beside slow and fast (CORNERS). (Run r13's
+# first tries put these buffers in the functional round; inserted next to its global-route estimate, they
+# stopped the session, with a floating-point exception and then with RSZ-0074.)
+puts "ECO2: [eco_clock_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] clock nets get a buffer beside their loads"
+
 # clk_core registers that no multiplexer feeds, then each multiplexer's test input
 set muxed [dict create]
 set muxes {u_clk_sample_mux.u_cell u_clk_ring_mux.u_cell}
@@ -184,10 +190,13 @@ foreach mux $muxes {
 shift_skew "after the taps"
 
 # scan data inputs
+# The margin is wider than the flow's hold margin, since the delay cells' nets are not yet routed here:
+# run r12 brought these inputs to 0.1 ns in this round, and once routed they read 0.02 ns (and -0.009 ns in
+# signoff, on its minimum RC) at 7 scan inputs behind the buffered clock nets.
 set scan_cells 0
 for {set round 0} {$round < 6} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100000 \
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_SCAN_HOLD_MARGIN) -group_path_count 100000 \
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[string match */SCD [get_full_name $pin]]} {

@@ -28,7 +28,7 @@ PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS GPL_TIMING_DRIVEN GPL_ROUTABILI
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TREE_SDC_FILE \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CLOCK_TRUNK_LEVELS CLOCK_OUT_DELAY_CELLS \
   CLOCK_CORE_WINDOW CLOCK_SAMPLE_WINDOW
-ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SLEW_TYP ECO_TAP_HOLD ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RC_MAX ECO_RC_MIN
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SLEW_TYP ECO_TAP_HOLD ECO_SCAN_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RC_MAX ECO_RC_MIN
 ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR FILL_CELLS \
   MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION
 
@@ -121,24 +121,26 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt
 # result takes the place of 5_route.odb
 # The setup margin covers the changed nets, which are timed on their global routes. Slew and capacitance are
 # repaired to 20% inside the limits (run r10: up to 12% over once routed). A clock pin is mended at 0.22 ns at
-# slow or 0.135 ns at typical, 10% inside signoff's 150 ps. The RC factors are signoff's maximum and minimum
-# RC against the nominal extraction rules, about 11% either way ('signoff help timing').
+# slow or 0.135 ns at typical, 10% inside signoff's 150 ps. The RC factors scale the capacitance as signoff
+# does for its maximum and minimum RC against the nominal extraction rules (its corners check's note).
 export ECO_SETUP_MARGIN ?= 0.1
 export ECO_CLOCK_SLEW ?= 0.22
 export ECO_CLOCK_SLEW_TYP ?= 0.135
 # the least shift hold slack off the scan inputs that a tap delay cell may leave (flow/eco_shift.tcl)
 export ECO_TAP_HOLD ?= 0.03
+# hold margin at scan data inputs in the shift round (flow/eco_shift.tcl)
+export ECO_SCAN_HOLD_MARGIN ?= 0.2
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
-export ECO_RC_MAX ?= 1.11
-export ECO_RC_MIN ?= 0.89
+export ECO_RC_MAX ?= 1.12
+export ECO_RC_MIN ?= 0.88
 $(STAMP_DIR)/eco: $(STAMP_DIR)/route $(SETTINGS_DIR)/eco.txt $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_route.tcl \
   hooks/route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_IN=5_3_fillcell.odb \
 	  ECO_EXTRACT=5_4_eco_before > $(LOG_DIR)/5_4_eco_extract.out 2>&1
 	grep -q ECO_EXTRACT_DONE $(LOG_DIR)/5_4_eco_extract.out
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_IN=5_3_fillcell.odb \
-	  ECO_SDC=5_route.sdc CORNERS="slow fast typ" > $(LOG_DIR)/5_4_eco.out 2>&1
+	  ECO_SDC=5_route.sdc > $(LOG_DIR)/5_4_eco.out 2>&1
 	grep -q ECO_DONE $(LOG_DIR)/5_4_eco.out
 	grep "^ECO" $(LOG_DIR)/5_4_eco.out
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_5_eco_shift ECO_IN=5_4_eco.odb \
