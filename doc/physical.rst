@@ -487,8 +487,8 @@ and routes only what it changes:
    ports allows (a cell that takes that hold below 0.03 ns is taken out
    again: the ports carry the samples in functional mode with little setup
    to spare, so their paths cannot be lengthened); then delay cells at
-   scan data inputs with less than 0.2 ns of hold, wider than the flow's
-   0.1 ns since their nets are not yet routed. The wires of every net that
+   scan data inputs with less than 0.13 ns of hold, a little wider than
+   the flow's 0.1 ns since their nets are not yet routed. The wires of every net that
    either round changed, and of the trunk nets with their non-default
    rule, are destroyed, global route finishes incrementally, and one
    detailed route, the antenna repair and the fill cells follow. The

@@ -190,9 +190,11 @@ foreach mux $muxes {
 shift_skew "after the taps"
 
 # scan data inputs
-# The margin is wider than the flow's hold margin, since the delay cells' nets are not yet routed here:
-# run r12 brought these inputs to 0.1 ns in this round, and once routed they read 0.02 ns (and -0.009 ns in
-# signoff, on its minimum RC) at 7 scan inputs behind the buffered clock nets.
+# The margin is a little wider than the flow's hold margin, since the delay cells' nets are not yet routed
+# here: run r12 brought these inputs to 0.1 ns in this round, and once routed they read 0.02 ns (and
+# -0.009 ns in signoff, on its minimum RC) at 7 scan inputs behind the buffered clock nets. A margin of
+# 0.2 ns took 4,522 delay cells in the first try of run r13, since most scan inputs sit between 0.15 and
+# 0.25 ns after the tree stage's repair.
 set scan_cells 0
 for {set round 0} {$round < 6} {incr round} {
   set pins {}

@@ -129,7 +129,7 @@ export ECO_CLOCK_SLEW_TYP ?= 0.135
 # the least shift hold slack off the scan inputs that a tap delay cell may leave (flow/eco_shift.tcl)
 export ECO_TAP_HOLD ?= 0.03
 # hold margin at scan data inputs in the shift round (flow/eco_shift.tcl)
-export ECO_SCAN_HOLD_MARGIN ?= 0.2
+export ECO_SCAN_HOLD_MARGIN ?= 0.13
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
 export ECO_RC_MAX ?= 1.12
