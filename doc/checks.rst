@@ -43,7 +43,7 @@ Checks
      - ``tests/cases/check_fourstate_bad.patch`` removes the reset of
        ``active`` in ``output_port``, applied to a copy under
        ``build/checks``.
-     - PASS on the RTL with 4 trellis states (run r10): 0 unknown samples
+     - PASS on the RTL with 4 trellis states (run r13): 0 unknown samples
        in 24,000 strobes, sweep done at 4,487 ns. The bad copy fails with
        ``out_valid`` at X from 277.9 ns.
    * - ``clock-tree``
@@ -57,10 +57,13 @@ Checks
        judged, since signoff holds port registers to their mean. A net with
        more than 32 register clock pins means that no tree is built.
      - ``3_place.odb``, which has no tree.
-     - FAIL on ``6_final.odb`` of run r10 with its SPEF: insertion
-       3.107 ns, skew 0.541 ns in ``func`` and 0.746 ns in ``shift``, where
-       the ``clk_sample`` registers arrive from 2.36 ns through the
-       multiplexer tap. Run r06 passed (3.228 ns, 0.491 and 0.561 ns).
+     - FAIL on ``6_final.odb`` of run r13 with its SPEF: insertion
+       3.128 ns, skew 0.763 ns in ``shift``, where the ``clk_sample``
+       registers arrive first through the multiplexer tap (r11: 3.107 ns,
+       0.541 ns in ``func``, 0.746 ns in ``shift``). The ECO cannot delay
+       the tap, since that breaks the shift hold from the sample input
+       ports (run r13's record). Run r06 passed (3.228 ns, 0.491 and
+       0.561 ns).
        ``3_place.odb`` fails with 1,643 register clock pins on
        ``clk_core_in``. Earlier figures of this check (run r05: 2.214 ns,
        0.754 ns) were low: it estimated parasitics before propagating the
@@ -77,9 +80,8 @@ Checks
        late c against the early d.
      - A window of 1.0 to 1.5 ns, which cannot hold 0.5 ns of margin on
        both sides.
-     - PASS on ``6_final.odb`` of run r10 with its SPEF: c - d from
-       0.511 ns (fast) to 2.295 ns (slow), worst margins 1.011 ns and
-       1.705 ns.
+     - PASS on ``6_final.odb`` of run r13 with its SPEF: worst margins
+       0.962 ns and 1.711 ns (r11: 1.011 ns and 1.705 ns).
    * - utilization and crossings
      - 53% standard-cell utilization at the floorplan, or at most that in
        the outline frozen with the RTL; no net of up to 32 pins straight
@@ -89,8 +91,9 @@ Checks
        holds the macros, halos and pins to the plan, on the placed database.
      - ``tests/cases/floorplan_bad_layout.json`` in
        ``make check-floorplan-bad`` (137 crossing nets among its faults).
-     - PASS on the placed database of run r09: utilization 49.4% in the
-       frozen outline, 136 crossing nets; the goal of none is open.
+     - PASS on the placed database of runs r11 and r13 (one database):
+       utilization 49.4% in the frozen outline, 136 crossing nets; the goal
+       of none is open.
    * - ``virus-power``
      - The virus's netlist power exceeds the sustained workload's.
      - Verilator runs of ``+test=workload`` and ``+test=virus`` on one gate
@@ -100,8 +103,8 @@ Checks
        corner for each activity in the same way, with the SPEF when there
        is one. At least 95% of the pins must be annotated.
      - Each run judged with the other's activity (``--swap``).
-     - PASS on the netlist of ``6_final.odb`` of run r10 with its SPEF:
-       virus 133.4 mW, workload 122.1 mW (ratio 1.092), typical corner.
+     - PASS on the netlist of ``6_final.odb`` of run r13 with its SPEF:
+       virus 133.5 mW, workload 122.2 mW (ratio 1.092), typical corner.
    * - ``ir-margin``
      - Static IR drop at most 2% (24 mV) on VDD and on VSS at 1.25 times
        the virus power.
@@ -111,8 +114,9 @@ Checks
        ``ir_drop_pct`` figure stands for both nets when the report has no
        per-net items.
      - ``tests/cases/check_ir_margin_bad_report.json``, with 1.7% on VSS.
-     - PASS on run r06's report: 0.932% at 1.25 times the virus power
-       (signoff: 0.746% on VDD, 0.594% on VSS at 137 mW).
+     - PASS on run r11's report: 0.836% at 1.25 times the virus power
+       (signoff: 0.669% on VDD at 132.6 mW). PASS on run r13's release report: 0.836% on VDD and 0.783% on VSS at
+       1.25 times the virus power (signoff: 0.669% and 0.627% at 132.6 mW).
    * - ``signal-layers``
      - Signal wires on Metal1 to Metal5. It stands in for signoff's
        ``routing:top_layer`` item, which counts the chip's own ports, pins
@@ -123,7 +127,7 @@ Checks
        105 um inside the die edge, fails. Supply pins are left out.
      - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
        and a pin away from the bond pads.
-     - PASS on run r10's DEF: no signal wire above Metal5, 62 port pins,
+     - PASS on run r13's DEF: no signal wire above Metal5, 62 port pins,
        all at bond pads.
 
 Running the checks

@@ -766,9 +766,9 @@ bound c - d to the window -0.5 to 4.0 ns.
 
 ``make output-window`` measures c - d on the final database at the slow,
 typical and fast corners, for the worst bit on each side, and requires
-0.5 ns of margin to each end of the window. On run r10's final database
-c - d lies between 0.511 ns (fast corner) and 2.295 ns (slow corner), 1.011
-and 1.705 ns inside the window.
+0.5 ns of margin to each end of the window. On run r13's final database
+c - d lies between 0.462 ns (fast corner) and 2.289 ns (slow corner), 0.962
+and 1.711 ns inside the window (run r11: 0.511 to 2.295 ns).
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -906,7 +906,7 @@ synchronizer in each domain. A domain leaves reset on edges of its clock,
 so each clock must run for its domain to leave reset. No minimum pulse
 width is specified. The project's four-state check, an RTL simulation,
 holds ``rst_n`` low for 200 ns with the three clocks running and finds no
-control output at X or Z after reset (run r10). While any stream logic is
+control output at X or Z after reset (run r13). While any stream logic is
 in reset, ``out_valid`` is 0, and ``out_data`` is 0 whenever ``out_valid``
 is 0.
 
@@ -960,7 +960,7 @@ outputs pass through a multiplexer ahead of their ``out_data`` pads.
    * - Chain
      - Scan input
      - Scan output
-     - Flops (run r10)
+     - Flops (run r13)
    * - 0
      - ``h_i[0]``
      - ``out_data[0]``
@@ -990,7 +990,7 @@ the scan input on. This file is not part of the hand-off.
 ``make scan-check`` simulates a shift through all four chains of the placed
 netlist at gate level, and ``make scan-check-final`` does the same on the
 final netlist with the clock tree and the ECO's delay cells. Both passed in
-run r10. ``make scan-check-bad`` must fail on a chain that skips one flop.
+run r13. ``make scan-check-bad`` must fail on a chain that skips one flop.
 
 The shift constraints run ``clk_core`` at 40 ns (25 MHz) with the same
 uncertainty, derates, loads and drivers as the functional mode. The tester
@@ -1018,19 +1018,19 @@ scales linearly with the current.
 
    * - Figure
      - Limit
-     - Run r10
+     - Run r13
    * - power on ``test=virus``, sign-off
      - reported
-     - 137 mW
+     - 132.6 mW (typical corner)
    * - virus against workload (``make virus-power``)
      - virus above workload
-     - 133.4 mW against 122.1 mW
+     - 133.5 mW against 122.2 mW
    * - static IR drop at the virus power, sign-off
      - 1.6%
-     - 0.67% on VDD (8.02 mV), 0.63% on VSS (7.52 mV)
+     - 0.67% on VDD (8.03 mV), 0.63% on VSS (7.52 mV)
    * - static IR drop at 1.25 times the virus power (``make ir-margin``)
      - 2% (24 mV)
-     - 0.93%
+     - 0.84% on VDD (10.03 mV), 0.78% on VSS (9.40 mV)
 
 The figures of the closing run are given in the README's targets table.
 
@@ -1112,10 +1112,10 @@ Known limits
 - The timing models cover the functional mode only. No model of the shift
   mode is written, and ``scan_en`` and ``test_mode`` carry no arcs.
 - The models time ``out_valid`` and ``out_data`` from ``clk_sample``, and
-  the arcs of ``clk_out`` refer to ``clk_out`` itself (run r10's hand-off),
+  the arcs of ``clk_out`` refer to ``clk_out`` itself (run r13's hand-off),
   so the relation of the outputs to ``clk_out`` cannot be read from them.
   The output window under Recorder outputs gives it.
-- In the hand-off written from run r10's database, each input bit carries
+- In the hand-off written from run r13's database, each input bit carries
   its pad's input capacitance (0.244 pF in the slow model), while the bus
   entries (``h_i``, ``h_q``, ``v_i``, ``v_q``, ``out_data``), the outputs
   and the supply pins carry 0.
@@ -1137,4 +1137,13 @@ Open items
 
 The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
-paragraph and targets table give the state of the latest full run, r10.
+paragraph and targets table give the state of the latest runs: r11, the
+closing run from a clean checkout, and r13, the ECO stage of commit 79986b4
+on r11's routed database, on which release 1.0's figures and hand-off rest.
+Open at release 1.0:
+
+- functional setup, -0.126 ns at two traceback endpoints (pending row);
+- signoff's signal-layer item, which counts the bond pad ports (tool row;
+  ``make signal-layers`` stands in);
+- the project's shift-mode clock skew, 0.763 ns against 0.6 ns, which
+  needs a change at the tree stage (run r13's record).

@@ -276,7 +276,7 @@ ninetieth percentile of their positions).
 Drop at the virus power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Signoff's power check on ``test=virus`` (run r10, typical corner) puts
+Signoff's power check on ``test=virus`` (run r10, typical corner; 132.6 mW in all in runs r11 and r13) puts
 74.9 mW on the core's VDD net, 62.4 mA at 1.2 V. The six VDD pads share it
 at about 10.4 mA each, and the largest current in any segment of the grid
 is 14.3 mA, at a pad's connection to the ring. Inside the core, the current
@@ -285,7 +285,7 @@ and through their via stacks down to the Metal1 rails of the 465 rows, so a
 via stack carries a few microamperes. The budget from pad to rail is 1.6% of
 1.2 V, 19.2 mV, at the virus power, and 24 mV at 1.25 times it.
 
-.. list-table:: Static drop, run r10 (signoff's solution; 1.25 times by linear scaling)
+.. list-table:: Static drop, run r13 (signoff's solution of its release run; 1.25 times by linear scaling)
    :header-rows: 1
 
    * - Region
@@ -294,34 +294,44 @@ via stack carries a few microamperes. The budget from pad to rail is 1.6% of
      - VDD at 1.25 x
      - VSS at 1.25 x
    * - whole die
-     - 8.02 mV (0.67%)
+     - 8.03 mV (0.67%)
      - 7.52 mV (0.63%)
      - 10.03 mV (0.84%)
-     - 9.39 mV (0.78%)
-   * - trellis band under the north row (V trellis and H i trellis)
-     - 8.02 mV
-     - 6.95 mV
+     - 9.40 mV (0.78%)
+   * - V trellis band under the north row (y 1,369 to 1,972 um)
+     - 8.03 mV
+     - 6.96 mV
      - 10.03 mV
-     - 8.69 mV
+     - 8.70 mV
+   * - H trellis region (x 1,055 to 1,371 um, y 1,055 to 1,369 um)
+     - 7.54 mV
+     - 6.48 mV
+     - 9.43 mV
+     - 8.10 mV
    * - densest clock buffers (43 in 100 um at x 1,200, y 1,150 um)
-     - 7.44 mV
+     - 7.45 mV
      - 6.40 mV
      - 9.31 mV
      - 8.00 mV
 
 .. image:: images/ir_VDD.png
-   :alt: static VDD voltage over the die, run r10
+   :alt: static VDD voltage over the die, run r13
 
 The worst VDD node lies at (1,633, 1,384) um and the worst VSS node at
 (1,641, 1,342) um, beside the northwest corner of the V input buffer: the
 middle of the die, where the current of the trellis band and of the packer
-meets, farthest from the pads on every edge. Neither sits at a strap's end
-(the doubled TopMetal1 straps end at x = 1,371 um) nor under a clock buffer
-cluster, whose drop is 0.6 mV smaller. The drop is well inside the budget,
-so the grid and the tree were left as they are. The maps are drawn by
-``make ir-maps`` (``scripts/ir_map.py``) from signoff's node voltages, and
-the figures above are its summary. The H q trellis, south of the west pair,
-lies outside the regions that the script reports and inside the die figure.
+meets, farthest from the pads on every edge. Signoff names the nearest
+instance to the VDD node, a sixth-level buffer of the core tree
+(``clkbuf_6_59__f_clk_core_in_regs`` at (1,641, 1,384) um); it is a single
+buffer, not a cluster, and the densest cluster of clock buffers reads
+0.6 mV less. Neither node sits at a strap's end (the doubled TopMetal1
+straps end at x = 1,371 um). The drop is 42% of the budget, so the grid
+and the tree were left as they are. Run r10 and run r11 gave the same
+figures to 0.01 mV (the ECO rounds change a few hundred cells). The maps
+are drawn by ``make ir-maps`` (``scripts/ir_map.py``) from signoff's node
+voltages, and the figures above are its summary. The H q trellis, south of
+the west pair, lies outside the regions that the script reports and inside
+the die figure.
 
 ``check_power_grid`` runs on VDD and VSS after the grid is built
 (without standard cells) and again on the placed design. Both report every
@@ -495,9 +505,12 @@ and routes only what it changes:
    database is written before extraction.
 
 Before run r12 the ECO timed the nominal extraction, with no slew or
-capacitance margin and no typical corner: run r10 then read +0.314 ns
-where signoff found -0.206 ns, and ended with 1 slew, 5 capacitance and 2
-typical clock-pin slew misses, and the shift-mode skew at 0.746 ns.
+capacitance margin and no typical corner: run r10 (and r11, which repeats
+it exactly) then read +0.314 ns where signoff found -0.206 ns, and ended
+with 1 slew, 5 capacitance and 2 typical clock-pin slew misses. With the
+ECO of commit 79986b4, run r13 passes the electrical and clock checks and
+hold in every mode and corner, and setup misses by -0.126 ns at two
+endpoints (the runs' records give the causes).
 
 On run r07's database the two rounds routed 510 of about 69,700 nets with
 0 violations, and the routed chip read -0.309 ns against the first round's

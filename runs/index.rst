@@ -27,3 +27,6 @@ Records
    r08_floorplan
    r09_closing_run
    r10_eco_trunk_nets
+   r11_clean_closing_run
+   r12_eco_rc_corners
+   r13_eco_extracted_wires

@@ -9,3 +9,6 @@ r07,bc449c3,GDS and sign-off without decks,-1.865 (signoff),-92.7 over 110 endpo
 r08,107cd02,global placement (412035a: global route),-0.53 (global route estimate of 412035a),-1.40,,0,,51939,,1754.9,2460,"floorplan variants judged by crossing nets at placement (375 to 136); back-to-back SRAM pairs and place density 0.72 chosen; global route closed over the SRAMs"
 r09,107cd02 (ECO and fill of 1ac363f),full sign-off (DRC decks partial),-0.213 (signoff),over 2 endpoints,+0.024 (ECO),0,"density clean; M2.d 7, M3.d 12, M4.d 5 at ECO clock nets; other decks partial",51939,,1754.9,2460,"closing make signoff from a clean checkout; ECO repair held (-0.107 to +0.314 estimated); 12 clock trunk nets left open by the ECO fail routing, LVS and parasitics"
 r10,b1730e1,full sign-off without a verdict (DRC decks not finished),-0.206 (signoff),over 2 endpoints,+0.037 (ECO2 shift),0,density clean; other decks not finished,51939,,1754.9,2460,"r09's routed database with the ECO routing every non-default-rule net whole: routing, LVS, parasitics, rtl, power, IR pass; 1 slew and 5 capacitance pins; clock slew 192.69 ps at typical; shift skew 0.746 ns; machine stopped before the verdict"
+r11,16e0b25,full sign-off (SIGNOFF FAIL),-0.206 (signoff),over 2 endpoints,+0.028 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51939,1117190,1754.9,2460,"closing make signoff from a clean checkout, 1 h 24 min to the GDS and 2 h 10 min of signoff; repeats r09 and r10 exactly; fail: slack, clocks (192.69 ps at typical), electrical (1 slew, 5 capacitance); routing open on the tool row; shift skew 0.746 ns"
+r12,7000dab (stages to route of r11),sign-off without DRC (stopped),-0.233 (signoff),over 2 endpoints,-0.059 shift / -0.009 func (signoff),0,not finished,51939,,1754.9,2460,"ECO on scaled RC with slew margins and typical clock slew: electrical and clocks pass; shift tap delay broke shift hold from the sample ports; 7 scan-input hold misses in func"
+r13,79986b4 (stages to route of r11),release sign-off (SIGNOFF FAIL),-0.126 (signoff),over 2 endpoints,+0.009 (signoff),0,pass (main rules at release),51939,1122200,1754.9,2460,"ECO reading the extracted wires after each setup repair: electrical, clocks and hold pass; fail: slack (setup), routing (tool row, not honoured at release), record (stale signoff.csv); shift skew 0.763 ns; hand-off 7 of 7"
