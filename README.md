@@ -18,16 +18,20 @@ buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Release 1.0, not signed off.** The RTL is frozen at commit be9a534 (4 trellis
-states). The closing run from a clean checkout is r11 (`make signoff` on
-commit 16e0b25): SIGNOFF FAIL, with slack, clocks and electrical failing
-and routing open on the tool row; DRC with the extra rules, LVS, rtl, IR
-and every other check pass. Runs r12 and r13 then redid the ECO stage on
-r11's routed database with the ECO of commits 7000dab and 79986b4 (the
-stages before the ECO are r11's, with the same inputs). Run r13's signoff
-(`signoff run --release` on its database, which leaves out the DRC deck's
-extra rules, as signoff does at a release over 10,000 cells) clears the
-electrical and clock items and all hold; its verdict is SIGNOFF FAIL with slack (setup), routing (the tool row, which a release run does not take as pending) and record (the committed `runs/signoff.csv`, which then still held run r06's figures) failing, and DRC with density, LVS, rtl, IR, power and the rest passing.
+**Release 1.0, not signed off.** The RTL is frozen at commit be9a534 (4
+trellis states). The closing run from a clean checkout is r11 (`make
+signoff` on commit 16e0b25): SIGNOFF FAIL, with slack, clocks and electrical
+failing and routing open on the tool row; DRC with the extra rules, LVS,
+rtl, IR and every other check pass. Runs r12 and r13 then redid the ECO
+stage on r11's routed database with the ECO of commits 7000dab and 79986b4
+(the stages before the ECO are r11's, with the same inputs). Run r13's
+signoff (`signoff run --release` on its database, which leaves out the DRC
+deck's extra rules, as signoff does at a release over 10,000 cells) clears
+the electrical and clock items and all hold; its verdict is SIGNOFF FAIL
+with slack (setup), routing (the tool row, which a release run does not take
+as pending) and record (the committed `runs/signoff.csv`, which then still
+held run r06's figures) failing, and DRC with density, LVS, rtl, IR, power
+and the rest passing.
 
 What is not signed off, and why:
 
@@ -46,11 +50,12 @@ What is not signed off, and why:
   input ports, whose functional setup leaves no room for a delay cell. It
   needs a change at the tree stage.
 
-Release 1.0 is declared on commit 79986b4 (design and flow) with the figures of run r13
-(and r11 where the row says so). `signoff run --release` on r13's database
-gave SIGNOFF FAIL, as above: a release allows no open item, and two stand.
-The full `signoff run --record` on r13's database, with the DRC deck's
-extra rules, had not finished when this README was written.
+Release 1.0 is declared on commit 79986b4 (design and flow) with the figures
+of run r13 (and r11 where the row says so). `signoff run --release` on r13's
+database gave SIGNOFF FAIL, as above: a release allows no open item, and two
+stand (the setup miss and the tool row), beside the record item against the
+stale file. The full `signoff run --record` on r13's database, with the DRC
+deck's extra rules, had not finished when this README was written.
 
 CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
 checkout of commit 188aaa3 with an empty HOME, in 773 s.
