@@ -19,9 +19,10 @@ proc eco_summary {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-puts "ECO: [eco_rename_nets] nets renamed apart from instances"
+eco_check_net_names
 eco_read_parasitics 5_4_eco_before
 eco_summary before
+
 
 # The resizer times the nets that it changes on their incremental global routes, and the others on the
 # extracted parasitics, which are read again over the global-route estimate.
@@ -31,6 +32,16 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics 5_4_eco_before
 set before [eco_snapshot]
+
+# Delay cells of the tree stage's hold repair on the paths that miss setup on the extracted wires. In run
+# r13 the worst path (-0.126 ns at slow in signoff) ran through three sg13g2_dlygate4sd3_1 of 0.65 to 0.70 ns
+# each, whose output pins kept 0.69 to 1.03 ns of hold slack at fast. Each such cell takes the smallest
+# delay cell that leaves its output pin HOLD_SLACK_MARGIN of hold at every corner. Only the master changes,
+# so the extracted parasitics stay on its nets, and the swap is timed on the routed wires; the nets are
+# routed again in the second round, since their pins moved.
+puts "ECO: [eco_swap_delay_cells $::env(ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 5_4_eco_before] delay cells made smaller on setup paths"
+eco_read_parasitics 5_4_eco_before
+eco_summary swapped
 
 # Slew and capacitance are repaired with a margin, since the changed nets are timed on global-route estimates
 # and the second round routes them again: run r10 ended with 5 nets up to 336 fF against 300 fF and one SRAM
@@ -55,6 +66,22 @@ eco_legalise $before
 check_placement -verbose
 eco_read_parasitics 5_4_eco_before
 eco_summary repaired
+
+# Functional setup slack at the register data pins that the sample ports reach, for the second round: its
+# delay cells there, which mend shift hold from the tester's inputs, may spend this and no more.
+set port_setup {}
+foreach path [find_timing_paths -from [sample_ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[string match */D $pin]} {
+    lappend port_setup [list $pin [get_property $path slack]]
+  }
+}
+set file [open $::env(RESULTS_DIR)/5_4_eco_port_setup.txt w]
+foreach entry $port_setup {
+  puts $file [join $entry " "]
+}
+close $file
+puts "ECO: functional setup of [llength $port_setup] sample port registers written for the shift round"
 
 # global guides of the changed nets, and their wires off
 set changed [eco_changed_nets $before]

@@ -2,20 +2,76 @@
 # Each round keeps the wires of the nets that it leaves alone, so that eco_shift.tcl routes only the nets
 # without wires.
 
-# The tree and scan hooks named the nets of their inserted buffers after the buffers, and insert_buffer
-# numbers both from one counter, so some nets carry the name of an instance. A SPEF names both, and its
-# reader then takes such a net's internal nodes for instance pins, so those nets are renamed first.
-proc eco_rename_nets {} {
+# A SPEF names nets and instances alike, and its reader takes the internal nodes of a net that carries an
+# instance's name for that instance's pins. The tree and scan hooks give their buffers' nets names of their
+# own (run r06 had 401 nets named after buffers, which an earlier ECO renamed), so no net may share a name
+# with an instance here; one that does stops the ECO.
+proc eco_check_net_names {} {
   set block [ord::get_db_block]
-  set renamed 0
+  set shared {}
   foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-      $net rename ${name}_net
-      incr renamed
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend shared [$net getName]
     }
   }
-  return $renamed
+  if {[llength $shared]} {
+    error "ECO: [llength $shared] nets share an instance's name, which the SPEF reader would misread: [lrange $shared 0 9]"
+  }
+}
+
+# Delay cells on paths that miss setup by less than margin, each given the smallest delay cell that leaves
+# hold_margin of hold slack at its output pin, at every corner loaded, on the parasitics of eco_extract's
+# extraction spef. The paths are collected before any
+# pin is queried, since a timing query can invalidate the path ends that find_timing_paths returned.
+# Returns the number of cells swapped.
+set ::delay_cells_by_size {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+proc eco_swap_delay_cells {margin hold_margin spef} {
+  set candidates [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {[lsearch -exact $::delay_cells_by_size [get_property $cell ref_name]] > 0} {
+        set name [get_full_name $cell]
+        if {![dict exists $candidates $name]} {
+          dict set candidates $name [list $cell $pin]
+        }
+      }
+    }
+  }
+  set swapped 0
+  dict for {name objects} $candidates {
+    lassign $objects cell pin
+    set setup_before [get_property $pin slack_max]
+    if {$setup_before >= $margin} {
+      continue
+    }
+    set old [get_property $cell ref_name]
+    set hold_before [get_property $pin slack_min]
+    set chosen ""
+    foreach smaller [lrange $::delay_cells_by_size 0 [expr {[lsearch -exact $::delay_cells_by_size $old] - 1}]] {
+      replace_cell $cell $smaller
+      if {[get_property $pin slack_min] >= $hold_margin} {
+        set chosen $smaller
+        break
+      }
+      # Timing read after a cell is swapped back was wrong in a trial on run r13's database (worst setup
+      # -10.66 ns where it was -0.13 ns), so the extracted parasitics are read again after each such undo.
+      replace_cell $cell $old
+      eco_read_parasitics $spef
+    }
+    if {$chosen eq ""} {
+      puts [format "ECO swap %s: %s kept, hold %.3f ns" $name $old $hold_before]
+      continue
+    }
+    puts [format "ECO swap %s: %s to %s, setup through it %.3f to %.3f ns, hold %.3f to %.3f ns" $name $old $chosen \
+      $setup_before [get_property $pin slack_max] $hold_before [get_property $pin slack_min]]
+    incr swapped
+  }
+  return $swapped
 }
 
 # extract_parasitics rewrites every net's wire as one ordered path and drops the router's patches. This
@@ -143,6 +199,11 @@ proc eco_unrouted_nets {} {
   return $nets
 }
 
+# the ports that carry the samples in functional mode; the tester drives them in shift
+proc sample_ports {} {
+  return [get_ports {h_valid h_i[*] h_q[*] v_valid v_i[*] v_q[*]}]
+}
+
 # clock pins of registers, memories and clock gates
 proc clock_sink_pins {} {
   set pins [all_registers -clock_pins]
@@ -223,7 +284,7 @@ proc eco_clock_buffers {limit typical_limit} {
 # parasitics of the first round's input
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_db $::env(RESULTS_DIR)/$::env(ECO_IN)
-  puts "ECO extract: [eco_rename_nets] nets renamed apart from instances"
+  eco_check_net_names
   eco_extract $::env(ECO_EXTRACT)
   puts ECO_EXTRACT_DONE
 }

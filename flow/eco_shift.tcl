@@ -7,6 +7,9 @@
 #   stage set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived
 #   from 2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
 # - gives each clock net whose clock pins see a slow edge a buffer beside its loads (eco_clock_buffers);
+# - mends shift hold from the tester's inputs at the sample port registers, which the later clock costs,
+#   with delay cells at their data pins, within the functional setup slack that the first round measured
+#   there;
 # - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
 #   functional path passes (as flow/repair_mode.tcl does before routing).
 # It then routes the nets that either round left without wires, from global guides updated incrementally,
@@ -81,25 +84,63 @@ proc spread {arrivals} {
   return [list $earliest $latest]
 }
 
-# the worst hold slack in shift at an endpoint other than a scan data input (those get delay cells below)
+# functional setup slack at the sample port registers' data pins, as the first round measured it
+set ::port_setup [dict create]
+set file [open $::env(RESULTS_DIR)/5_4_eco_port_setup.txt]
+foreach line [split [string trim [read $file]] "\n"] {
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+    error "ECO2: line not read in 5_4_eco_port_setup.txt: $line"
+  }
+  dict set ::port_setup [lindex $line 0] [lindex $line 1]
+}
+close $file
+if {[dict size $::port_setup] == 0} {
+  error "ECO2: no sample port register in 5_4_eco_port_setup.txt"
+}
+
+# the worst hold slack in shift at an endpoint other than a scan data input or a sample port register's data
+# pin (both get delay cells below)
 proc worst_hold_off_scan {} {
   foreach path [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-    if {![string match */SCD [get_full_name [get_property $path endpoint]]]} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {![string match */SCD $endpoint] && ![dict exists $::port_setup $endpoint]} {
       return [get_property $path slack]
     }
   }
   return 1.0
 }
 
+# the slowest delay through a cell from A to X at the slow corner, on this session's data arrivals
+proc slow_cell_delay {cell} {
+  set a [get_pins $cell/A]
+  set x [get_pins $cell/X]
+  return [expr {max([get_property $x arrival_max_rise] - [get_property $a arrival_max_rise],
+                    [get_property $x arrival_max_fall] - [get_property $a arrival_max_fall])}]
+}
+
 # Delay cells at a multiplexer's test input, until its registers' spread is centred on that of the clk_core
 # registers that no multiplexer feeds. Only the test input, which clk_core drives in shift, is delayed, so
-# the functional clock through the other input keeps its timing. A later clock at those registers costs hold
-# on the paths into them from the input ports, which the tester drives right after the clock in shift and
-# which no delay cell may lengthen, since the same ports carry the samples in functional mode with little
-# setup to spare. A cell that takes such a hold slack below the lesser of ECO_TAP_HOLD and its value before
-# is taken out again, and the centring stops there (run r12 centred fully and left shift hold at -0.059 ns
-# from v_valid).
-set ::tap_cells {sg13g2_dlygate4sd3_1 0.62 sg13g2_dlygate4sd1_1 0.30 sg13g2_buf_1 0.12}
+# the functional clock through the other input keeps its timing. Each round tries every cell of tap_cells at
+# the input, measures the registers' arrivals, takes the cell out again, and then inserts the one that brings
+# the spread's middle nearest the target, while that leaves 0.01 ns or more to gain (run r13's fixed step of
+# a sg13g2_buf_1, 0.12 ns, left 0.06 ns of the 0.18 ns that was needed). The shift SDC does not time hold
+# from the tester's inputs to the scan flops' D pins, which shift mode never captures; a cell that takes the
+# remaining shift hold off the scan data inputs below the lesser of ECO_TAP_HOLD and its value before is not
+# taken (in run r13 the sample ports' hold at those D pins stopped the centring at its first cell).
+set ::tap_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_4}
+proc insert_tap {mux test_input cell location} {
+  insert_buffer -load_pins [get_pins $mux/$test_input] -buffer_cell $cell -location $location \
+    -buffer_name eco_tap_delay -net_name eco_tap_delay_net
+}
+proc remove_tap {mux test_input input_net} {
+  set input [get_pins $mux/$test_input]
+  set tap_net [get_nets -of_objects $input]
+  set tap_cell [get_cells -of_objects [get_pins -of_objects $tap_net -filter "direction==output"]]
+  disconnect_pin [get_full_name $tap_net] $input
+  connect_pin [get_full_name $input_net] $input
+  delete_instance $tap_cell
+  delete_net $tap_net
+}
 proc centre_mux_tap {mux test_input core_pins} {
   set group [dict create]
   foreach pin [clock_sinks_below [get_nets -of_objects [get_pins $mux/X]]] {
@@ -107,46 +148,51 @@ proc centre_mux_tap {mux test_input core_pins} {
   }
   lassign [spread [shift_arrivals $core_pins]] core_earliest core_latest
   set target [expr {($core_earliest + $core_latest) / 2.0}]
-  set input [get_pins $mux/$test_input]
   set location [[sta::sta_to_db_inst [get_cells $mux]] getLocation]
   set location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
   lassign [spread [shift_arrivals $group]] first last
   set start_first $first
   set start_last $last
-  set cells 0
+  set cells {}
   for {set round 0} {$round < 8} {incr round} {
-    set need [expr {$target - ($first + $last) / 2.0}]
-    set chosen ""
-    foreach {cell delay} $::tap_cells {
-      if {$delay <= $need + 0.04} {
-        set chosen $cell
-        break
-      }
-    }
-    if {$need < 0.06 || $chosen eq ""} {
+    set error [expr {abs($target - ($first + $last) / 2.0)}]
+    if {$target - ($first + $last) / 2.0 < 0.01} {
       break
     }
     set hold_before [worst_hold_off_scan]
-    set input_net [get_nets -of_objects $input]
-    insert_buffer -load_pins $input -buffer_cell $chosen -location $location \
-      -buffer_name eco_tap_delay -net_name eco_tap_delay_net
-    set hold_after [worst_hold_off_scan]
-    if {$hold_after < min($hold_before, $::env(ECO_TAP_HOLD))} {
-      set tap_net [get_nets -of_objects $input]
-      set tap_cell [get_cells -of_objects [get_pins -of_objects $tap_net -filter "direction==output"]]
-      puts [format "ECO2 tap %s: %s taken out again, hold off the scan inputs %.3f ns to %.3f ns" \
-        $mux [get_property $tap_cell ref_name] $hold_before $hold_after]
-      disconnect_pin [get_full_name $tap_net] $input
-      connect_pin [get_full_name $input_net] $input
-      delete_instance $tap_cell
-      delete_net $tap_net
+    set hold_floor [expr {min($hold_before, $::env(ECO_TAP_HOLD))}]
+    set best ""
+    set best_error [expr {$error - 0.01}]
+    foreach cell $::tap_cells {
+      set input_net [get_nets -of_objects [get_pins $mux/$test_input]]
+      insert_tap $mux $test_input $cell $location
+      lassign [spread [shift_arrivals $group]] trial_first trial_last
+      set trial_error [expr {abs($target - ($trial_first + $trial_last) / 2.0)}]
+      set trial_hold [worst_hold_off_scan]
+      remove_tap $mux $test_input $input_net
+      puts [format "ECO2 tap %s round %d: %s gives %.3f-%.3f ns (target middle %.3f), hold off the scan inputs %.3f ns" \
+        $mux $round $cell $trial_first $trial_last $target $trial_hold]
+      if {$trial_hold >= $hold_floor && $trial_error < $best_error} {
+        set best $cell
+        set best_error $trial_error
+      }
+    }
+    # each trial cell was taken out again, so the arrivals are those of the round's start
+    lassign [spread [shift_arrivals $group]] check_first check_last
+    if {abs($check_first - $first) > 0.001 || abs($check_last - $last) > 0.001} {
+      puts [format "ECO2 tap %s round %d: arrivals %.3f-%.3f ns after the trials, %.3f-%.3f ns before; parasitics read again" \
+        $mux $round $check_first $check_last $first $last]
+      eco_read_parasitics 5_5_eco_shift_before
+    }
+    if {$best eq ""} {
       break
     }
-    incr cells
+    insert_tap $mux $test_input $best $location
+    lappend cells $best
     lassign [spread [shift_arrivals $group]] first last
   }
-  puts [format "ECO2 tap %s: %d registers from %.3f-%.3f to %.3f-%.3f ns with %d delay cells; clk_core registers %.3f-%.3f ns" \
-    $mux [dict size $group] $start_first $start_last $first $last $cells $core_earliest $core_latest]
+  puts [format "ECO2 tap %s: %d registers from %.3f-%.3f to %.3f-%.3f ns with %d delay cells (%s); clk_core registers %.3f-%.3f ns" \
+    $mux [dict size $group] $start_first $start_last $first $last [llength $cells] [join $cells " "] $core_earliest $core_latest]
 }
 
 proc shift_skew {label} {
@@ -188,6 +234,56 @@ foreach mux $muxes {
   centre_mux_tap $mux A1 $core_pins
 }
 shift_skew "after the taps"
+
+# Shift hold from the tester's inputs at the sample port registers. The tap delay takes the clock at these
+# registers later, and the tester drives the ports right after the clock, so their data pins get delay
+# cells on their own branch, while the functional setup slack that the first round measured there, less
+# ECO_SETUP_MARGIN, covers the cells' delay at slow. A cell is counted at the largest such delay measured
+# so far (0.4 ns before the first), and then at its own. Run r13 left 0.754 ns of functional setup at the
+# worst of these pins (h_i[6]).
+set port_cells 0
+set port_spent [dict create]
+set port_short {}
+set predicted 0.4
+for {set round 0} {$round < 4} {incr round} {
+  set pins {}
+  foreach path [find_timing_paths -from [sample_ports] -path_delay min -slack_max $::env(ECO_SCAN_HOLD_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $::port_setup $name] && $name ni $port_short} {
+      lappend pins $name $pin
+    }
+  }
+  set added 0
+  foreach {name pin} $pins {
+    set spent [expr {[dict exists $port_spent $name] ? [dict get $port_spent $name] : 0.0}]
+    set budget [expr {[dict get $::port_setup $name] - $::env(ECO_SETUP_MARGIN) - $spent}]
+    if {$budget < $predicted} {
+      puts [format "ECO2: %s: %.3f ns of functional setup left for a delay cell, %.3f ns needed" $name $budget $predicted]
+      lappend port_short $name
+      continue
+    }
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_port_hold -net_name eco_port_hold_net \
+      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+    set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
+    set delay [slow_cell_delay $cell]
+    set predicted [expr {max($predicted, $delay)}]
+    dict set port_spent $name [expr {$spent + $delay}]
+    incr port_cells
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+set most 0.0
+dict for {name spent} $port_spent {
+  set most [expr {max($most, $spent)}]
+}
+puts [format "ECO2: %d delay cells at %d sample port registers, up to %.3f ns of their functional setup spent; %d short of setup" \
+  $port_cells [dict size $port_spent] $most [llength $port_short]]
 
 # scan data inputs
 # The margin is a little wider than the flow's hold margin, since the delay cells' nets are not yet routed

@@ -128,7 +128,8 @@ export ECO_CLOCK_SLEW ?= 0.22
 export ECO_CLOCK_SLEW_TYP ?= 0.135
 # the least shift hold slack off the scan inputs that a tap delay cell may leave (flow/eco_shift.tcl)
 export ECO_TAP_HOLD ?= 0.03
-# hold margin at scan data inputs in the shift round (flow/eco_shift.tcl)
+# hold margin at scan data inputs and at the sample port registers' data pins in the shift round
+# (flow/eco_shift.tcl)
 export ECO_SCAN_HOLD_MARGIN ?= 0.13
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
