@@ -39,7 +39,11 @@ set before [eco_snapshot]
 # delay cell that leaves its output pin HOLD_SLACK_MARGIN of hold at every corner. Only the master changes,
 # so the extracted parasitics stay on its nets, and the swap is timed on the routed wires; the nets are
 # routed again in the second round, since their pins moved.
+# The swapped cells' nets are estimated again from the global routes before the extraction is read over
+# them: read over the estimates of before the swap, the resizer stopped with EST-0104 (inconsistent
+# parasitics state).
 puts "ECO: [eco_swap_delay_cells $::env(ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 5_4_eco_before] delay cells made smaller on setup paths"
+estimate_parasitics -global_routing
 eco_read_parasitics 5_4_eco_before
 eco_summary swapped
 
