@@ -22,7 +22,19 @@ proc eco_summary {label} {
 eco_check_net_names
 eco_read_parasitics 5_4_eco_before
 eco_summary before
+set before [eco_snapshot]
 
+# Delay cells of the tree stage's hold repair on the paths that miss setup on the extracted wires. In run
+# r13 the worst path (-0.126 ns at slow in signoff) ran through three sg13g2_dlygate4sd3_1 of 0.65 to 0.70 ns
+# each, whose output pins kept 0.69 to 1.03 ns of hold slack at fast. Each such cell takes the smallest
+# delay cell that leaves its output pin HOLD_SLACK_MARGIN of hold at every corner. Only the master changes,
+# so the extracted parasitics stay on its nets, and the swap is timed on the routed wires; the nets are
+# routed again in the second round, since their pins moved. The swap comes before the incremental global
+# route and its estimate: made after them, it left nets that the estimate did not clear, and the resizer
+# stopped with EST-0104 (inconsistent parasitics state), with or without a second estimate.
+puts "ECO: [eco_swap_delay_cells $::env(ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 5_4_eco_before] delay cells made smaller on setup paths"
+eco_read_parasitics 5_4_eco_before
+eco_summary swapped
 
 # The resizer times the nets that it changes on their incremental global routes, and the others on the
 # extracted parasitics, which are read again over the global-route estimate.
@@ -31,21 +43,6 @@ source $::env(FLOW_DIR)/hooks/route_layers.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
 eco_read_parasitics 5_4_eco_before
-set before [eco_snapshot]
-
-# Delay cells of the tree stage's hold repair on the paths that miss setup on the extracted wires. In run
-# r13 the worst path (-0.126 ns at slow in signoff) ran through three sg13g2_dlygate4sd3_1 of 0.65 to 0.70 ns
-# each, whose output pins kept 0.69 to 1.03 ns of hold slack at fast. Each such cell takes the smallest
-# delay cell that leaves its output pin HOLD_SLACK_MARGIN of hold at every corner. Only the master changes,
-# so the extracted parasitics stay on its nets, and the swap is timed on the routed wires; the nets are
-# routed again in the second round, since their pins moved.
-# The swapped cells' nets are estimated again from the global routes before the extraction is read over
-# them: read over the estimates of before the swap, the resizer stopped with EST-0104 (inconsistent
-# parasitics state).
-puts "ECO: [eco_swap_delay_cells $::env(ECO_SETUP_MARGIN) $::env(HOLD_SLACK_MARGIN) 5_4_eco_before] delay cells made smaller on setup paths"
-estimate_parasitics -global_routing
-eco_read_parasitics 5_4_eco_before
-eco_summary swapped
 
 # Slew and capacitance are repaired with a margin, since the changed nets are timed on global-route estimates
 # and the second round routes them again: run r10 ended with 5 nets up to 336 fF against 300 fF and one SRAM

@@ -21,7 +21,7 @@ proc eco_check_net_names {} {
 
 # Delay cells on paths that miss setup by less than margin, each given the smallest delay cell that leaves
 # hold_margin of hold slack at its output pin, at every corner loaded, on the parasitics of eco_extract's
-# extraction spef, in a session with an incremental global route open. The paths are collected before any
+# extraction spef. The paths are collected before any
 # pin is queried, since a timing query can invalidate the path ends that find_timing_paths returned.
 # Returns the number of cells swapped.
 set ::delay_cells_by_size {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
@@ -61,7 +61,6 @@ proc eco_swap_delay_cells {margin hold_margin spef} {
       # Timing read after a cell is swapped back was wrong in a trial on run r13's database (worst setup
       # -10.66 ns where it was -0.13 ns), so the extracted parasitics are read again after each such undo.
       replace_cell $cell $old
-      estimate_parasitics -global_routing
       eco_read_parasitics $spef
     }
     if {$chosen eq ""} {
