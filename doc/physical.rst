@@ -477,28 +477,39 @@ and routes only what it changes:
    Each extraction is therefore written three times: at nominal, and with
    the capacitance scaled by 1.12 (``ECO_RC_MAX``, read on the slow
    corner) and by 0.88 (``ECO_RC_MIN``, on the fast corner).
-2. ``flow/eco.tcl``, functional mode: on those parasitics, with the nets
-   that it changes estimated from an incremental global route, it repairs
-   slew and capacitance 20% inside their limits, setup with 0.1 ns of
-   margin and hold. A resized cell's nets are timed on their global-route
-   estimate, which can read far shorter than the routed wire, so after
-   each setup repair the extracted parasitics are read again (they keep
-   every net that kept its name) and the repair goes on while setup misses
-   half its margin, for up to four rounds. It legalises with the unchanged
-   cells locked, and writes its database before extracting for the second
-   round.
+2. ``flow/eco.tcl``, functional mode. It stops if a net carries an
+   instance's name, which the SPEF reader would misread (the tree and scan
+   hooks name their nets, so nothing is renamed here). On the extracted
+   parasitics, each delay cell of the tree stage's hold repair on a path
+   that misses setup by less than its 0.1 ns margin takes the smallest
+   delay cell that leaves 0.1 ns of hold at its output pin at every
+   corner; only the master changes, so the cell is timed on the routed
+   wires. With the nets that it changes estimated from an incremental
+   global route, it then repairs slew and capacitance 20% inside their
+   limits, setup with 0.1 ns of margin and hold. A resized cell's nets are
+   timed on their global-route estimate, which can read far shorter than
+   the routed wire, so after each setup repair the extracted parasitics
+   are read again (they keep every net that kept its name) and the repair
+   goes on while setup misses half its margin, for up to four rounds. It
+   legalises with the unchanged cells locked, writes the functional setup
+   slack at the data pins of the sample port registers for the second
+   round, and writes its database before extracting for that round.
 3. ``flow/eco_shift.tcl``, shift mode, with the typical corner loaded
    beside slow and fast: a ``sg13g2_buf_16`` beside the loads of each
    clock net whose clock pins see more than 0.22 ns of slew at slow or
-   0.135 ns at typical (signoff's limit is 150 ps at typical); delay cells
-   at the test input of each clock multiplexer, until the registers that
-   take ``clk_core`` through it in shift sit nearer the middle of the
-   ``clk_core`` registers' spread, as far as the shift hold from the input
-   ports allows (a cell that takes that hold below 0.03 ns is taken out
-   again: the ports carry the samples in functional mode with little setup
-   to spare, so their paths cannot be lengthened); then delay cells at
-   scan data inputs with less than 0.13 ns of hold, a little wider than
-   the flow's 0.1 ns since their nets are not yet routed. The wires of every net that
+   0.135 ns at typical (signoff's limit is 150 ps at typical); then, at
+   the test input of each clock multiplexer, the delay cell, of four
+   tried in turn, that brings the middle of the registers that take
+   ``clk_core`` through it in shift nearest the middle of the ``clk_core``
+   registers' spread, round by round while that gains 0.01 ns or more and
+   leaves the other shift hold above 0.03 ns. The later clock costs shift
+   hold from the sample ports, which the tester drives right after the
+   clock, so the port registers' data pins get delay cells on their own
+   branch, each counted at its delay at slow against the functional setup
+   slack that the first round wrote there, less 0.1 ns. Then delay cells
+   go at scan data inputs with less than 0.13 ns of hold (the port
+   registers are held to the same margin), a little wider than the flow's
+   0.1 ns since their nets are not yet routed. The wires of every net that
    either round changed, and of the trunk nets with their non-default
    rule, are destroyed, global route finishes incrementally, and one
    detailed route, the antenna repair and the fill cells follow. The

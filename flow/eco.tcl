@@ -68,21 +68,31 @@ check_placement -verbose
 eco_read_parasitics 5_4_eco_before
 eco_summary repaired
 
-# Functional setup slack at the register data pins that the sample ports reach, for the second round: its
-# delay cells there, which mend shift hold from the tester's inputs, may spend this and no more.
-set port_setup {}
+# Functional setup slack at the register data pins that the second round may give delay cells for shift
+# hold: those that the sample ports reach, and those with less than 0.3 ns of functional hold, whose clock
+# that round's clock buffers and tap cells may take later (in run r14 a clock buffer of that round took
+# table_next to table_copy of the H lane's I traceback from about +0.07 ns to -0.0007 ns of hold at fast).
+# Its delay cells may spend this and no more. The endpoints are collected before any pin is queried.
+set data_pins {}
 foreach path [find_timing_paths -from [sample_ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  if {[string match */D $pin]} {
-    lappend port_setup [list $pin [get_property $path slack]]
+  lappend data_pins [get_property $path endpoint]
+}
+foreach path [find_timing_paths -path_delay min -slack_max 0.3 -group_path_count 100000 -endpoint_path_count 1] {
+  lappend data_pins [get_property $path endpoint]
+}
+set data_setup [dict create]
+foreach pin $data_pins {
+  set name [get_full_name $pin]
+  if {[string match */D $name] && ![dict exists $data_setup $name]} {
+    dict set data_setup $name [get_property $pin slack_max]
   }
 }
-set file [open $::env(RESULTS_DIR)/5_4_eco_port_setup.txt w]
-foreach entry $port_setup {
-  puts $file [join $entry " "]
+set file [open $::env(RESULTS_DIR)/5_4_eco_data_setup.txt w]
+dict for {name slack} $data_setup {
+  puts $file "$name $slack"
 }
 close $file
-puts "ECO: functional setup of [llength $port_setup] sample port registers written for the shift round"
+puts "ECO: functional setup of [dict size $data_setup] register data pins written for the shift round"
 
 # global guides of the changed nets, and their wires off
 set changed [eco_changed_nets $before]

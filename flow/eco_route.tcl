@@ -242,6 +242,7 @@ proc slow_clock_nets {limit typical_limit} {
 # A sg13g2_buf_16 beside the loads of each clock net whose clock pins see a slow edge. Such a net's driver was
 # legalised on the far side of an SRAM, and its wire runs round the macro, since no vertical signal layer
 # crosses one. Returns the number of buffers.
+set ::eco_clock_nets {}
 proc eco_clock_buffers {limit typical_limit} {
   set clock_buffers 0
   dict for {name net} [slow_clock_nets $limit $typical_limit] {
@@ -276,6 +277,7 @@ proc eco_clock_buffers {limit typical_limit} {
     }
     insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
       -location [list [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]]]
+    lappend ::eco_clock_nets [get_nets -of_objects [lindex $loads 0]]
     incr clock_buffers
   }
   return $clock_buffers

@@ -7,9 +7,9 @@
 #   stage set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived
 #   from 2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
 # - gives each clock net whose clock pins see a slow edge a buffer beside its loads (eco_clock_buffers);
-# - mends shift hold from the tester's inputs at the sample port registers, which the later clock costs,
-#   with delay cells at their data pins, within the functional setup slack that the first round measured
-#   there;
+# - mends shift hold at the data pins of the registers whose clock it took later, and of the sample port
+#   registers, which the tester drives right after the clock, with delay cells within the functional setup
+#   slack that the first round measured there;
 # - mends hold misses at scan data inputs with delay cells on the input pin's own branch, which no
 #   functional path passes (as flow/repair_mode.tcl does before routing).
 # It then routes the nets that either round left without wires, from global guides updated incrementally,
@@ -84,18 +84,27 @@ proc spread {arrivals} {
   return [list $earliest $latest]
 }
 
-# functional setup slack at the sample port registers' data pins, as the first round measured it
-set ::port_setup [dict create]
-set file [open $::env(RESULTS_DIR)/5_4_eco_port_setup.txt]
+# functional setup slack at register data pins, as the first round measured it (eco.tcl)
+set ::data_setup [dict create]
+set file [open $::env(RESULTS_DIR)/5_4_eco_data_setup.txt]
 foreach line [split [string trim [read $file]] "\n"] {
   if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-    error "ECO2: line not read in 5_4_eco_port_setup.txt: $line"
+    error "ECO2: line not read in 5_4_eco_data_setup.txt: $line"
   }
-  dict set ::port_setup [lindex $line 0] [lindex $line 1]
+  dict set ::data_setup [lindex $line 0] [lindex $line 1]
 }
 close $file
-if {[dict size $::port_setup] == 0} {
-  error "ECO2: no sample port register in 5_4_eco_port_setup.txt"
+if {[dict size $::data_setup] == 0} {
+  error "ECO2: no register data pin in 5_4_eco_data_setup.txt"
+}
+
+# the data pins of the sample port registers
+set ::port_pins [dict create]
+foreach path [find_timing_paths -from [sample_ports] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string match */D $name]} {
+    dict set ::port_pins $name 1
+  }
 }
 
 # the worst hold slack in shift at an endpoint other than a scan data input or a sample port register's data
@@ -103,7 +112,7 @@ if {[dict size $::port_setup] == 0} {
 proc worst_hold_off_scan {} {
   foreach path [find_timing_paths -path_delay min -slack_max 1.0 -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_full_name [get_property $path endpoint]]
-    if {![string match */SCD $endpoint] && ![dict exists $::port_setup $endpoint]} {
+    if {![string match */SCD $endpoint] && ![dict exists $::port_pins $endpoint]} {
       return [get_property $path slack]
     }
   }
@@ -193,6 +202,7 @@ proc centre_mux_tap {mux test_input core_pins} {
   }
   puts [format "ECO2 tap %s: %d registers from %.3f-%.3f to %.3f-%.3f ns with %d delay cells (%s); clk_core registers %.3f-%.3f ns" \
     $mux [dict size $group] $start_first $start_last $first $last [llength $cells] [join $cells " "] $core_earliest $core_latest]
+  return [llength $cells]
 }
 
 proc shift_skew {label} {
@@ -230,42 +240,66 @@ dict for {pin arrival} [shift_arrivals] {
     dict set core_pins $pin 1
   }
 }
+set tapped_muxes {}
 foreach mux $muxes {
-  centre_mux_tap $mux A1 $core_pins
+  if {[centre_mux_tap $mux A1 $core_pins] > 0} {
+    lappend tapped_muxes $mux
+  }
 }
 shift_skew "after the taps"
 
-# Shift hold from the tester's inputs at the sample port registers. The tap delay takes the clock at these
-# registers later, and the tester drives the ports right after the clock, so their data pins get delay
-# cells on their own branch, while the functional setup slack that the first round measured there, less
-# ECO_SETUP_MARGIN, covers the cells' delay at slow. A cell is counted at the largest such delay measured
-# so far (0.4 ns before the first), and then at its own. Run r13 left 0.754 ns of functional setup at the
-# worst of these pins (h_i[6]).
+# Shift hold at register data pins whose clock this round took later, or whose data the tester drives: the
+# registers below the new clock buffers and below each multiplexer that got a tap cell, and the sample port
+# registers (the tester drives those ports right after the clock). Before routing, the new clock nets have no
+# wire, so their registers' clock reads early here and hold reads better than it will. Their data pins get
+# delay cells on their own branch, held to the scan inputs' margin, while the functional setup slack that the
+# first round measured there, less ECO_SETUP_MARGIN, covers the cells' delay at slow. A cell is counted at the
+# largest such delay measured so far (0.4 ns before the first), and then at its own. A pin without a
+# functional setup figure gets no cell and is counted. Run r13 left 0.754 ns of functional setup at the worst
+# port register (h_i[6]).
+set retimed $::port_pins
+set retimed_nets $::eco_clock_nets
+foreach mux $tapped_muxes {
+  lappend retimed_nets [get_nets -of_objects [get_pins $mux/X]]
+}
+foreach net $retimed_nets {
+  foreach pin [clock_sinks_below $net] {
+    if {[string match */CLK $pin]} {
+      dict set retimed [string range $pin 0 end-4]/D 1
+    }
+  }
+}
 set port_cells 0
 set port_spent [dict create]
 set port_short {}
+set port_unknown {}
 set predicted 0.4
 for {set round 0} {$round < 4} {incr round} {
   set pins {}
-  foreach path [find_timing_paths -from [sample_ports] -path_delay min -slack_max $::env(ECO_SCAN_HOLD_MARGIN) \
-                  -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_SCAN_HOLD_MARGIN) -group_path_count 100000 \
+                  -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if {[dict exists $::port_setup $name] && $name ni $port_short} {
+    if {[dict exists $retimed $name] && $name ni $port_short && $name ni $port_unknown} {
       lappend pins $name $pin
     }
   }
   set added 0
   foreach {name pin} $pins {
+    if {![dict exists $::data_setup $name]} {
+      puts "ECO2: $name: no functional setup figure from the first round, no delay cell"
+      lappend port_unknown $name
+      continue
+    }
     set spent [expr {[dict exists $port_spent $name] ? [dict get $port_spent $name] : 0.0}]
-    set budget [expr {[dict get $::port_setup $name] - $::env(ECO_SETUP_MARGIN) - $spent}]
+    set budget [expr {[dict get $::data_setup $name] - $::env(ECO_SETUP_MARGIN) - $spent}]
     if {$budget < $predicted} {
       puts [format "ECO2: %s: %.3f ns of functional setup left for a delay cell, %.3f ns needed" $name $budget $predicted]
       lappend port_short $name
       continue
     }
     set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_port_hold -net_name eco_port_hold_net \
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_data_hold -net_name eco_data_hold_net \
       -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
     set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
     set delay [slow_cell_delay $cell]
@@ -282,8 +316,8 @@ set most 0.0
 dict for {name spent} $port_spent {
   set most [expr {max($most, $spent)}]
 }
-puts [format "ECO2: %d delay cells at %d sample port registers, up to %.3f ns of their functional setup spent; %d short of setup" \
-  $port_cells [dict size $port_spent] $most [llength $port_short]]
+puts [format "ECO2: %d retimed or port register data pins; %d delay cells at %d of them, up to %.3f ns of their functional setup spent; %d short of setup, %d without a figure" \
+  [dict size $retimed] $port_cells [dict size $port_spent] $most [llength $port_short] [llength $port_unknown]]
 
 # scan data inputs
 # The margin is a little wider than the flow's hold margin, since the delay cells' nets are not yet routed
