@@ -492,8 +492,9 @@ and routes only what it changes:
    are read again (they keep every net that kept its name) and the repair
    goes on while setup misses half its margin, for up to four rounds. It
    legalises with the unchanged cells locked, writes the functional setup
-   slack at the data pins of the sample port registers for the second
-   round, and writes its database before extracting for that round.
+   slack at the data pins of the sample port registers and of every
+   register with less than 0.3 ns of functional hold for the second round,
+   and writes its database before extracting for that round.
 3. ``flow/eco_shift.tcl``, shift mode, with the typical corner loaded
    beside slow and fast: a ``sg13g2_buf_16`` beside the loads of each
    clock net whose clock pins see more than 0.22 ns of slew at slow or
@@ -502,14 +503,18 @@ and routes only what it changes:
    tried in turn, that brings the middle of the registers that take
    ``clk_core`` through it in shift nearest the middle of the ``clk_core``
    registers' spread, round by round while that gains 0.01 ns or more and
-   leaves the other shift hold above 0.03 ns. The later clock costs shift
-   hold from the sample ports, which the tester drives right after the
-   clock, so the port registers' data pins get delay cells on their own
-   branch, each counted at its delay at slow against the functional setup
-   slack that the first round wrote there, less 0.1 ns. Then delay cells
-   go at scan data inputs with less than 0.13 ns of hold (the port
-   registers are held to the same margin), a little wider than the flow's
-   0.1 ns since their nets are not yet routed. The wires of every net that
+   leaves the other shift hold above 0.03 ns. The registers below the new
+   clock buffers and below a tapped multiplexer now take their clock
+   later, and the new clock nets have no wire yet, so their clock reads
+   early and their hold better than it will be once routed (run r14 missed
+   hold by 0.0007 ns behind such a buffer); and the sample ports, which the
+   tester drives right after the clock, lose shift hold to the tap. So the
+   data pins of those registers and of the port registers get delay cells
+   on their own branch where their shift hold is under 0.13 ns, each
+   counted at its delay at slow against the functional setup slack that
+   the first round wrote there, less 0.1 ns. Then delay cells go at scan
+   data inputs with less than 0.13 ns of hold, a little wider than the
+   flow's 0.1 ns since their nets are not yet routed. The wires of every net that
    either round changed, and of the trunk nets with their non-default
    rule, are destroyed, global route finishes incrementally, and one
    detailed route, the antenna repair and the fill cells follow. The

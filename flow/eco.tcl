@@ -68,8 +68,8 @@ check_placement -verbose
 eco_read_parasitics 5_4_eco_before
 eco_summary repaired
 
-# Functional setup slack at the register data pins that the second round may give delay cells for shift
-# hold: those that the sample ports reach, and those with less than 0.3 ns of functional hold, whose clock
+# Functional setup slack at the register and SRAM data pins that the second round may give delay cells for
+# shift hold: those that the sample ports reach, and those with less than 0.3 ns of functional hold, whose clock
 # that round's clock buffers and tap cells may take later (in run r14 a clock buffer of that round took
 # table_next to table_copy of the H lane's I traceback from about +0.07 ns to -0.0007 ns of hold at fast).
 # Its delay cells may spend this and no more. The endpoints are collected before any pin is queried.
@@ -83,7 +83,10 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.3 -group_path_count
 set data_setup [dict create]
 foreach pin $data_pins {
   set name [get_full_name $pin]
-  if {[string match */D $name] && ![dict exists $data_setup $name]} {
+  if {[dict exists $data_setup $name]} {
+    continue
+  }
+  if {[string match */D $name] || [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     dict set data_setup $name [get_property $pin slack_max]
   }
 }

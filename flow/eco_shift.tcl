@@ -248,26 +248,32 @@ foreach mux $muxes {
 }
 shift_skew "after the taps"
 
-# Shift hold at register data pins whose clock this round took later, or whose data the tester drives: the
-# registers below the new clock buffers and below each multiplexer that got a tap cell, and the sample port
-# registers (the tester drives those ports right after the clock). Before routing, the new clock nets have no
+# Shift hold at register and SRAM data pins whose clock this round took later, or whose data the tester
+# drives: the registers and SRAMs below the new clock buffers and below each multiplexer that got a tap cell
+# (in run r15 the survivor SRAM behind a new clock buffer read -0.02 ns at A_DIN once
+# routed), and the sample port registers (the tester drives those ports right after the clock). Before routing, the new clock nets have no
 # wire, so their registers' clock reads early here and hold reads better than it will. Their data pins get
 # delay cells on their own branch, held to the scan inputs' margin, while the functional setup slack that the
 # first round measured there, less ECO_SETUP_MARGIN, covers the cells' delay at slow. A cell is counted at the
 # largest such delay measured so far (0.4 ns before the first), and then at its own. A pin without a
 # functional setup figure gets no cell and is counted. Run r13 left 0.754 ns of functional setup at the worst
 # port register (h_i[6]).
-set retimed $::port_pins
 set retimed_nets $::eco_clock_nets
 foreach mux $tapped_muxes {
   lappend retimed_nets [get_nets -of_objects [get_pins $mux/X]]
 }
+set retimed_cells [dict create]
 foreach net $retimed_nets {
   foreach pin [clock_sinks_below $net] {
-    if {[string match */CLK $pin]} {
-      dict set retimed [string range $pin 0 end-4]/D 1
-    }
+    dict set retimed_cells [string range $pin 0 [expr {[string last / $pin] - 1}]] 1
   }
+}
+# an endpoint other than a scan data input, on a register or SRAM below those nets, or a port register's data pin
+proc retimed_endpoint {name cells} {
+  if {[dict exists $::port_pins $name]} {
+    return 1
+  }
+  return [expr {![string match */SCD $name] && [dict exists $cells [string range $name 0 [expr {[string last / $name] - 1}]]]}]
 }
 set port_cells 0
 set port_spent [dict create]
@@ -280,7 +286,7 @@ for {set round 0} {$round < 4} {incr round} {
                   -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if {[dict exists $retimed $name] && $name ni $port_short && $name ni $port_unknown} {
+    if {[retimed_endpoint $name $retimed_cells] && $name ni $port_short && $name ni $port_unknown} {
       lappend pins $name $pin
     }
   }
@@ -298,9 +304,13 @@ for {set round 0} {$round < 4} {incr round} {
       lappend port_short $name
       continue
     }
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+    # at the pin itself, which on an SRAM lies far from the macro's origin
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    }
     insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name eco_data_hold -net_name eco_data_hold_net \
-      -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set cell [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]]
     set delay [slow_cell_delay $cell]
     set predicted [expr {max($predicted, $delay)}]
@@ -316,8 +326,8 @@ set most 0.0
 dict for {name spent} $port_spent {
   set most [expr {max($most, $spent)}]
 }
-puts [format "ECO2: %d retimed or port register data pins; %d delay cells at %d of them, up to %.3f ns of their functional setup spent; %d short of setup, %d without a figure" \
-  [dict size $retimed] $port_cells [dict size $port_spent] $most [llength $port_short] [llength $port_unknown]]
+puts [format "ECO2: %d registers and SRAMs retimed, %d port registers; %d delay cells at %d data pins, up to %.3f ns of their functional setup spent; %d short of setup, %d without a figure" \
+  [dict size $retimed_cells] [dict size $::port_pins] $port_cells [dict size $port_spent] $most [llength $port_short] [llength $port_unknown]]
 
 # scan data inputs
 # The margin is a little wider than the flow's hold margin, since the delay cells' nets are not yet routed

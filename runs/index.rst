@@ -30,3 +30,4 @@ Records
    r11_clean_closing_run
    r12_eco_rc_corners
    r13_eco_extracted_wires
+   r14_eco_delay_swap_and_tap
