@@ -108,6 +108,42 @@ proc eco_read_parasitics {name} {
   }
 }
 
+# pin figures of a file that an earlier round wrote, one "pin value" to a line
+proc eco_read_pin_figures {name} {
+  set figures [dict create]
+  set file [open $::env(RESULTS_DIR)/$name]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+      error "ECO: line not read in $name: $line"
+    }
+    dict set figures [lindex $line 0] [lindex $line 1]
+  }
+  close $file
+  return $figures
+}
+
+# Detailed route of the nets without wires, from the global guides, with the router's antenna repair and the
+# fill cells; stem names the round's reports.
+proc eco_detail_route {stem label} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+  if {![design_is_routed]} {
+    error "$label: the design has unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
+
 # cells and pins before an edit
 proc eco_snapshot {} {
   set block [ord::get_db_block]

@@ -85,15 +85,7 @@ proc spread {arrivals} {
 }
 
 # functional setup slack at register data pins, as the first round measured it (eco.tcl)
-set ::data_setup [dict create]
-set file [open $::env(RESULTS_DIR)/5_4_eco_data_setup.txt]
-foreach line [split [string trim [read $file]] "\n"] {
-  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-    error "ECO2: line not read in 5_4_eco_data_setup.txt: $line"
-  }
-  dict set ::data_setup [lindex $line 0] [lindex $line 1]
-}
-close $file
+set ::data_setup [eco_read_pin_figures 5_4_eco_data_setup.txt]
 if {[dict size $::data_setup] == 0} {
   error "ECO2: no register data pin in 5_4_eco_data_setup.txt"
 }
@@ -323,9 +315,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 set most 0.0
+set file [open $::env(RESULTS_DIR)/5_5_eco_data_spent.txt w]
 dict for {name spent} $port_spent {
   set most [expr {max($most, $spent)}]
+  puts $file "$name $spent"
 }
+close $file
 puts [format "ECO2: %d registers and SRAMs retimed, %d port registers; %d delay cells at %d data pins, up to %.3f ns of their functional setup spent; %d short of setup, %d without a figure" \
   [dict size $retimed_cells] [dict size $::port_pins] $port_cells [dict size $port_spent] $most [llength $port_short] [llength $port_unknown]]
 
@@ -374,20 +369,7 @@ puts "ECO2: [llength $changed] nets changed"
 global_route -end_incremental
 puts "ECO2: [llength [eco_unrouted_nets]] nets to route"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_shift_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_shift_antennas.log
-if {![design_is_routed]} {
-  error "ECO2: the design has unrouted nets"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+eco_detail_route 5_5_eco_shift ECO2
 
 # The database is written before the extraction, which drops the router's patches (a run that wrote it after
 # showed 8,400 Metal2 minimum-area faults in signoff's routing check).

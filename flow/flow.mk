@@ -28,7 +28,8 @@ PLACE_SETTINGS = PLACE_DENSITY DONT_BUFFER_PORTS GPL_TIMING_DRIVEN GPL_ROUTABILI
 CTS_SETTINGS = CTS_CLUSTER_SIZE CTS_BUF_DISTANCE PRE_CTS_TCL SKIP_CTS_REPAIR_TIMING POST_CTS_TCL TREE_SDC_FILE \
   HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN CLOCK_TRUNK_LEVELS CLOCK_OUT_DELAY_CELLS \
   CLOCK_CORE_WINDOW CLOCK_SAMPLE_WINDOW
-ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SLEW_TYP ECO_TAP_HOLD ECO_SCAN_HOLD_MARGIN ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RC_MAX ECO_RC_MIN
+ECO_SETTINGS = ECO_SETUP_MARGIN ECO_CLOCK_SLEW ECO_CLOCK_SLEW_TYP ECO_TAP_HOLD ECO_SCAN_HOLD_MARGIN ECO_FINAL_HOLD_MARGIN \
+  ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_RC_MAX ECO_RC_MIN
 ROUTE_SETTINGS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_ANTENNA_REPAIR FILL_CELLS \
   MAX_REPAIR_ANTENNAS_ITER_DRT DETAILED_ROUTE_END_ITERATION
 
@@ -117,8 +118,9 @@ $(STAMP_DIR)/route: $(STAMP_DIR)/grt
 	@touch $@
 
 # timing ECO on the routed database (flow/eco.tcl, then flow/eco_shift.tcl, which routes the nets that either
-# round changed): it starts from the routed and filled database each time, so that it can be run again, and its
-# result takes the place of 5_route.odb
+# round changed, then flow/eco_hold.tcl, which mends the last hold misses on the routed wires): it starts
+# from the routed and filled database each time, so that it can be run again, and its result takes the
+# place of 5_route.odb
 # The setup margin covers the changed nets, which are timed on their global routes. Slew and capacitance are
 # repaired to 20% inside the limits (run r10: up to 12% over once routed). A clock pin is mended at 0.22 ns at
 # slow or 0.135 ns at typical, 10% inside signoff's 150 ps. The RC factors scale the capacitance as signoff
@@ -131,11 +133,13 @@ export ECO_TAP_HOLD ?= 0.03
 # hold margin at scan data inputs and at the sample port registers' data pins in the shift round
 # (flow/eco_shift.tcl)
 export ECO_SCAN_HOLD_MARGIN ?= 0.13
+# hold margin of the third round (flow/eco_hold.tcl), on the routed wires of the second
+export ECO_FINAL_HOLD_MARGIN ?= 0.05
 export ECO_SLEW_MARGIN ?= 20
 export ECO_CAP_MARGIN ?= 20
 export ECO_RC_MAX ?= 1.12
 export ECO_RC_MIN ?= 0.88
-$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(SETTINGS_DIR)/eco.txt $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_route.tcl \
+$(STAMP_DIR)/eco: $(STAMP_DIR)/route $(SETTINGS_DIR)/eco.txt $(addprefix $(PROJECT_DIR)/flow/,eco.tcl eco_shift.tcl eco_hold.tcl eco_route.tcl \
   hooks/route_layers.tcl)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_extract ECO_IN=5_3_fillcell.odb \
 	  ECO_EXTRACT=5_4_eco_before > $(LOG_DIR)/5_4_eco_extract.out 2>&1
@@ -148,7 +152,11 @@ $(STAMP_DIR)/eco: $(STAMP_DIR)/route $(SETTINGS_DIR)/eco.txt $(addprefix $(PROJE
 	  ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc CORNERS="slow fast typ" > $(LOG_DIR)/5_5_eco_shift.out 2>&1
 	grep -q ECO2_DONE $(LOG_DIR)/5_5_eco_shift.out
 	grep "^ECO2" $(LOG_DIR)/5_5_eco_shift.out
-	cp $(RESULTS_DIR)/5_5_eco_shift.odb $(RESULTS_DIR)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_6_eco_hold ECO_IN=5_5_eco_shift.odb \
+	  ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc CORNERS="slow fast typ" > $(LOG_DIR)/5_6_eco_hold.out 2>&1
+	grep -q ECO3_DONE $(LOG_DIR)/5_6_eco_hold.out
+	grep "^ECO3" $(LOG_DIR)/5_6_eco_hold.out
+	cp $(RESULTS_DIR)/5_6_eco_hold.odb $(RESULTS_DIR)/5_route.odb
 	@touch $@
 
 $(STAMP_DIR)/final: $(STAMP_DIR)/eco
