@@ -464,7 +464,7 @@ ratio margin of 30 run. Detailed routing follows with fill cells only (no
 decap, which breaks M1.b).
 
 The ECO stage (``make eco``) starts from the routed and filled database
-and routes only what it changes:
+and routes only what it changes, in three rounds:
 
 1. ``flow/eco_route.tcl`` extracts the routed chip's parasitics in a
    session of its own and writes no database. ``extract_parasitics``
@@ -519,6 +519,19 @@ and routes only what it changes:
    rule, are destroyed, global route finishes incrementally, and one
    detailed route, the antenna repair and the fill cells follow. The
    database is written before extraction.
+4. ``flow/eco_hold.tcl``, shift mode at the three corners, on the
+   extraction of the second round's routed database: each endpoint with
+   less than 0.05 ns of hold (``ECO_FINAL_HOLD_MARGIN``) gets a
+   ``sg13g2_dlygate4sd1_1`` at its pin, a scan data input freely, a
+   register or SRAM data pin while the functional setup that the first
+   round wrote there, less 0.1 ns and less what the second round's cells
+   spent there, covers the cell's delay at slow. In the core domain shift
+   and functional hold are the same paths on the same clock tree. Only
+   the nets whose pins changed are routed again, with the same detailed
+   route, antenna repair and fill as the second round. In run r15 the
+   second round's clock buffer, whose net has no wire while that round
+   times it, took the clock of 16 registers about 0.15 ns later once
+   routed, and their scan inputs missed hold by up to 0.027 ns.
 
 Before run r12 the ECO timed the nominal extraction, with no slew or
 capacitance margin and no typical corner: run r10 (and r11, which repeats
@@ -581,8 +594,8 @@ when a value changes.
    * - ``grt``, ``route``
      - ``5_1_grt.odb`` and the routed, filled ``5_3_fillcell.odb``
    * - ``eco``
-     - ``5_4_eco.odb`` and ``5_5_eco_shift.odb``, which becomes
-       ``5_route.odb``
+     - ``5_4_eco.odb``, ``5_5_eco_shift.odb`` and ``5_6_eco_hold.odb``,
+       which becomes ``5_route.odb``
    * - ``final``, ``gds``
      - ``6_final.odb`` with its SPEF, and the sealed and filled
        ``6_final.gds``

@@ -215,6 +215,18 @@ proc eco_changed_nets {snapshot} {
   return $changed
 }
 
+# The changed nets and every net with a non-default rule. Run r09 left 12 clock trunk nets open at the
+# antenna diodes that the router's repair loop had added, since the router keeps a net's old wires, and a
+# test of the third round on run r15's database left 14 such nets partly unrouted.
+proc eco_with_ndr_nets {changed} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
+      lappend changed $net
+    }
+  }
+  return $changed
+}
+
 # The incremental global route has already removed the wires of the nets that it routed again.
 proc eco_remove_wires {nets} {
   foreach net $nets {

@@ -357,13 +357,8 @@ check_placement -verbose
 # changed nets and those of the first round
 set changed [eco_changed_nets $before]
 
-# Nets with a non-default rule are routed again as well. Run r09 left 12 clock trunk nets open at the
-# antenna diodes that the router's repair loop had added, and the router keeps a net's old wires.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
-    lappend changed $net
-  }
-}
+# Nets with a non-default rule are routed again as well (eco_with_ndr_nets).
+set changed [eco_with_ndr_nets $changed]
 eco_remove_wires $changed
 puts "ECO2: [llength $changed] nets changed"
 global_route -end_incremental

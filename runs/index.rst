@@ -31,3 +31,4 @@ Records
    r12_eco_rc_corners
    r13_eco_extracted_wires
    r14_eco_delay_swap_and_tap
+   r15_eco_retimed_data_pins

@@ -110,7 +110,7 @@ and is not committed.
 | `make function` | lock, design, bench, coverage and mutants |
 | `make place` | synthesis, floorplan, power grid and placement under `build/flow` |
 | `make cases` | regenerates `tests/cases` from the model |
-| `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the two ECO rounds, final report, seal ring and fill |
+| `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
 | `make signoff` | outside CI: from a clean checkout, the flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full, and every project check; about 3 h 35 min on 8 threads (run r11: 1 h 24 min to the GDS, 2 h 10 min of signoff, 1 h 53 min of it in the DRC decks) |
 | `make handoff` | after `make signoff`: the hand-off views under `build/handoff` (GDS, netlists, LEF abstract, Liberty at three corners, SPEF, SDC, virus activity, IR maps), each read once by its consuming tool (`make handoff-check`) |
