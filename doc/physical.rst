@@ -515,10 +515,14 @@ and routes only what it changes, in three rounds:
    the first round wrote there, less 0.1 ns. Then delay cells go at scan
    data inputs with less than 0.13 ns of hold, a little wider than the
    flow's 0.1 ns since their nets are not yet routed. The wires of every net that
-   either round changed, and of the trunk nets with their non-default
-   rule, are destroyed, global route finishes incrementally, and one
-   detailed route, the antenna repair and the fill cells follow. The
-   database is written before extraction.
+   either round changed are destroyed, global route finishes
+   incrementally, and one detailed route, the antenna repair and the fill
+   cells follow. A clock trunk net that the antenna repair gives a diode
+   loses its wires before the next detailed route, which takes it whole
+   from its guides (the router keeps a net's old wires, and left trunk
+   nets open at such diodes in run r09); the other trunk nets keep their
+   wires, so that the tree stays as the round timed it. The database is
+   written before extraction.
 4. ``flow/eco_hold.tcl``, shift mode at the three corners, on the
    extraction of the second round's routed database: each endpoint with
    less than 0.05 ns of hold (``ECO_FINAL_HOLD_MARGIN``) gets a
