@@ -515,14 +515,13 @@ and routes only what it changes, in three rounds:
    the first round wrote there, less 0.1 ns. Then delay cells go at scan
    data inputs with less than 0.13 ns of hold, a little wider than the
    flow's 0.1 ns since their nets are not yet routed. The wires of every net that
-   either round changed are destroyed, global route finishes
-   incrementally, and one detailed route, the antenna repair and the fill
-   cells follow. A clock trunk net that the antenna repair gives a diode
-   loses its wires before the next detailed route, which takes it whole
-   from its guides (the router keeps a net's old wires, and left trunk
-   nets open at such diodes in run r09); the other trunk nets keep their
-   wires, so that the tree stays as the round timed it. The database is
-   written before extraction.
+   either round changed, and of the trunk nets with their non-default
+   rule, are destroyed, global route finishes incrementally, and one
+   detailed route, the antenna repair and the fill cells follow (the
+   router keeps a net's old wires, and left trunk nets open at the
+   repair's diodes in run r09; keeping the trunk's wires left them partly
+   unrouted in a test on run r15's database). The database is written
+   before extraction.
 4. ``flow/eco_hold.tcl``, shift mode at the three corners, on the
    extraction of the second round's routed database: each endpoint with
    less than 0.05 ns of hold (``ECO_FINAL_HOLD_MARGIN``) gets a
@@ -531,8 +530,9 @@ and routes only what it changes, in three rounds:
    round wrote there, less 0.1 ns and less what the second round's cells
    spent there, covers the cell's delay at slow. In the core domain shift
    and functional hold are the same paths on the same clock tree. Only
-   the nets whose pins changed are routed again, with the same detailed
-   route, antenna repair and fill as the second round. In run r15 the
+   the nets whose pins changed, and the trunk nets, are routed again,
+   with the same detailed route, antenna repair and fill as the second
+   round. In run r15 the
    second round's clock buffer, whose net has no wire while that round
    times it, took the clock of 16 registers about 0.15 ns later once
    routed, and their scan inputs missed hold by up to 0.027 ns.

@@ -8,8 +8,8 @@
 # data input freely, since only shift reads it; a register or SRAM data pin while the functional setup
 # slack that the first round measured there, less ECO_SETUP_MARGIN and less what the second round's delay
 # cells spent there, covers the cell's delay at slow. In the core domain, shift and functional hold are the
-# same paths on the same clock tree. The new cells' nets are a few microns long, and only the nets whose
-# pins changed are routed again.
+# same paths on the same clock tree. The new cells' nets are a few microns long; the nets whose pins
+# changed, and the clock trunk nets, as in the second round, are routed again.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -106,8 +106,8 @@ eco_summary repaired
 eco_legalise $before
 check_placement -verbose
 
-# the changed nets; the clock trunk nets keep their wires, unless the antenna repair gives them a diode
-set changed [eco_changed_nets $before]
+# the changed nets, and the clock trunk nets (eco_with_ndr_nets), which the antenna repair may give diodes
+set changed [eco_with_ndr_nets [eco_changed_nets $before]]
 eco_remove_wires $changed
 puts "ECO3: [llength $changed] nets changed"
 global_route -end_incremental

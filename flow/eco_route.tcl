@@ -132,9 +132,7 @@ proc eco_detail_route {stem label} {
     -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    set diodes [eco_diode_names]
     repair_antennas
-    puts "$label: [eco_reroute_diode_trunks $diodes] clock trunk nets with new diodes lose their wires"
     detailed_route {*}$route_args
   }
   check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
@@ -217,39 +215,19 @@ proc eco_changed_nets {snapshot} {
   return $changed
 }
 
-# names of the antenna diode instances
-proc eco_diode_names {} {
-  set names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-      dict set names [$inst getName] 1
+# The changed nets and every net with a non-default rule (the clock trunk). Run r09 left 12 trunk nets open
+# at the antenna diodes that the router's repair loop had added, since the router keeps a net's old wires.
+# Keeping the trunk's wires and routing again only the trunk nets that the repair gave a new diode (commit
+# 34b3500) left 14 trunk nets partly unrouted in a test of the third round on run r15's database, and moved
+# the tree in the second round (the latest register 3.030 ns, the earliest 2.156 ns, where they had been
+# 3.295 and 2.559 ns before routing, in the round's own view), so every trunk net is routed again.
+proc eco_with_ndr_nets {changed} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && $net ni $changed} {
+      lappend changed $net
     }
   }
-  return $names
-}
-
-# A clock trunk net (a net with a non-default rule) that the antenna repair gave a new diode loses its wires,
-# so that the next detailed route takes it whole from its guides: the router keeps a net's old wires, and
-# left 12 trunk nets open at such diodes in run r09, and 14 partly unrouted in a test of the third round on
-# run r15's database. Until commit 8bd2621 the second round routed every trunk net again for this, which
-# moves the tree after the round has timed it (in r15 the latest register arrival went from 3.295 to 3.385
-# ns once the trunks and the new clock buffers' nets were routed, in the round's own view, and to 3.446 ns
-# in the next try). Returns the number of nets.
-proc eco_reroute_diode_trunks {diodes} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [dict exists $diodes [$inst getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL" && $net ni $nets} {
-        lappend nets $net
-      }
-    }
-  }
-  eco_remove_wires $nets
-  return [llength $nets]
+  return $changed
 }
 
 # The incremental global route has already removed the wires of the nets that it routed again.

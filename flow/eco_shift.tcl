@@ -357,7 +357,8 @@ check_placement -verbose
 # changed nets and those of the first round
 set changed [eco_changed_nets $before]
 
-# The clock trunk nets keep their wires, unless the antenna repair gives them a diode (eco_detail_route).
+# Nets with a non-default rule are routed again as well (eco_with_ndr_nets).
+set changed [eco_with_ndr_nets $changed]
 eco_remove_wires $changed
 puts "ECO2: [llength $changed] nets changed"
 global_route -end_incremental
