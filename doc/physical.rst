@@ -543,7 +543,10 @@ it exactly) then read +0.314 ns where signoff found -0.206 ns, and ended
 with 1 slew, 5 capacitance and 2 typical clock-pin slew misses. With the
 ECO of commit 79986b4, run r13 passes the electrical and clock checks and
 hold in every mode and corner, and setup misses by -0.126 ns at two
-endpoints (the runs' records give the causes).
+endpoints. With the three rounds of commit 8c140e5, run r16 passes every
+timing item of signoff (setup +0.382 ns, hold +0.019 ns), and the
+project's skew limit fails at 0.643 ns (the runs' records give the
+causes).
 
 On run r07's database the two rounds routed 510 of about 69,700 nets with
 0 violations, and the routed chip read -0.309 ns against the first round's

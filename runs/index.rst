@@ -32,3 +32,4 @@ Records
    r13_eco_extracted_wires
    r14_eco_delay_swap_and_tap
    r15_eco_retimed_data_pins
+   r16_eco_final_hold_round

@@ -11,89 +11,88 @@ stream on a forwarded clock. The core runs at 120 MHz with nine SRAMs in an
 
 ![routed chip](doc/images/baq_chip_routed.png)
 
-The picture shows the routed chip of run r13 on Metal4 and Metal5 (cells in
+The picture shows the routed chip of run r16 on Metal4 and Metal5 (cells in
 grey): the survivor memories of the trellis on the north and west edges,
 input buffers and gain memories on the east and south edges, the packer
 buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Release 1.0, not signed off.** The RTL is frozen at commit be9a534 (4
-trellis states). The closing run from a clean checkout is r11 (`make
-signoff` on commit 16e0b25): SIGNOFF FAIL, with slack, clocks and electrical
-failing and routing open on the tool row; DRC with the extra rules, LVS,
-rtl, IR and every other check pass. Runs r12 and r13 then redid the ECO
-stage on r11's routed database with the ECO of commits 7000dab and 79986b4
-(the stages before the ECO are r11's, with the same inputs). Run r13's
-signoff (`signoff run --release` on its database, which leaves out the DRC
-deck's extra rules, as signoff does at a release over 10,000 cells) clears
-the electrical and clock items and all hold; its verdict is SIGNOFF FAIL
-with slack (setup), routing (the tool row, which a release run does not take
-as pending) and record (the committed `runs/signoff.csv`, which then still
-held run r06's figures) failing, and DRC with density, LVS, rtl, IR, power
-and the rest passing.
+**Not signed off.** The RTL is frozen at commit be9a534 (4 trellis states).
+The design and flow now stand at commit 8c140e5, whose changes since
+release 1.0 (commit 79986b4, figures of run r13) are in the ECO stage only.
+Run r16 built everything up to the routed database once, from a clean
+checkout of 838b453 with an empty build folder; the ECO stage was then
+redone in the same folder on 8c140e5 (the stages before it read nothing
+that changed, so the content stamps kept them). This is not a `make
+signoff` from a clean checkout of the final commit, which closure needs; that run has not been made.
+
+`signoff run --release` on r16's database: SIGNOFF FAIL, 27 passed, with
+only routing (the tool row, which a release does not take as pending) and
+record (its figures not yet written to `runs/signoff.csv`) failing. Setup
+(+0.382 ns), hold (+0.019 ns), clocks, electrical, DRC with density (main
+rules), LVS, rtl, IR and power pass. The full `signoff run --record` on
+r16 had not finished when this README was written; `runs/signoff.csv`
+still holds run r11's figures.
 
 What is not signed off, and why:
 
-- **Setup**, functional mode, slow corner: -0.126 ns at two endpoints of
-  the H lane's I traceback (`code_bits[3]` and `[5]`), on a branch through
-  three hold delay cells of the tree stage's repair. It stands in
-  `signoff/pending` with its cause; the next step is a smaller delay cell
-  on that branch by one more ECO round.
+- **Clock skew** (the project's own limit, 0.6 ns, `make clock-tree`):
+  0.643 ns in both modes in r16 (0.597 ns in r15, 0.593 ns in r14). The
+  sample registers now sit inside the `clk_core` window in shift, but the
+  ECO's clock buffer on the H lane's block gate net and its routing of the
+  trunk nets again took the latest register 51 ps later than in r15 (run
+  r16's record gives the next steps).
 - **Signal layers** (`routing:top_layer`): the item counts the chip's own
   62 bond pad ports on TopMetal2 as signal shapes, so it cannot pass for a
   padded chip. Its pending row starts with 'tool:', and `make
-  signal-layers` stands in (no signal wire above Metal5, run r13).
-- **Shift-mode clock skew** (the project's own limit, 0.6 ns): 0.763 ns in
-  r13 (0.746 ns in r11). The registers behind the sample multiplexer come
-  first in shift, and delaying them breaks the shift hold from the sample
-  input ports, whose functional setup leaves no room for a delay cell. It
-  needs a change at the tree stage.
+  signal-layers` stands in (no signal wire above Metal5, run r16). Tried
+  again with signoff 1.6d on r16: same result.
+- **The closing run**: no `make signoff` from a clean checkout of 8c140e5
+  with an empty build folder has been run, and r16's full `--record` run
+  was unfinished at landing.
 
-Release 1.0 is declared on commit 79986b4 (design and flow) with the figures
-of run r13 (and r11 where the row says so). `signoff run --release` on r13's
-database gave SIGNOFF FAIL, as above: a release allows no open item, and two
-stand (the setup miss and the tool row), beside the record item against the
-stale file. The full `signoff run --record` on r13's database, with the DRC
-deck's extra rules, had not finished when this README was written.
+Release 1.0 remains declared on commit 79986b4 with run r13's figures, and
+its hand-off views rest on r13's database; no hand-off was built from r16.
 
 CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
-checkout of commit 188aaa3 with an empty HOME, in 773 s.
+checkout of commit 188aaa3 with an empty HOME, in 773 s; the commits since
+change the ECO stage, which CI does not run, and the documents.
 
 ## Targets
 
-Figures come from run r13 (the ECO stage of commit 79986b4 on r11's routed
-database; `signoff run --release` and the project's checks on its final
-database) unless a row names r11, the closing run from a clean checkout
-(commit 16e0b25), whose `signoff run --record` wrote `runs/signoff.csv`.
+Figures come from run r16 (commit 8c140e5; `signoff run --release` and the
+project's checks on its final database) unless a row names another run:
+r11 is the last `make signoff` from a clean checkout (commit 16e0b25),
+whose `signoff run --record` wrote `runs/signoff.csv`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r13 |
-| bench, coverage, mutants, gatesim | pass | pass | r13 |
+| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r16 |
+| bench, coverage, mutants, gatesim | pass | pass | r16 |
 | cells | nearest 33,000 with 4 to 8 states | 51,939 logic cells without the synthesis buffers (105,655 cells in the synthesized netlist, signoff's `synth_cells`), 4 states | r11 |
-| core utilization | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | r13 (`make check-floorplan`) |
-| macro crossings at placement | none, or a short list | 136 nets (ratchet in the floorplan check) | r13 |
-| core clock setup, slow corner | met at 8.33 ns | **-0.126 ns** at 2 endpoints (pending) | r13 |
-| hold, every mode and corner | met | met (worst +0.009 ns) | r13 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | r13 |
-| clock-pin slew at typical | 150 ps | pass | r13 |
-| port registers against the clock mean | signoff's clocks check | pass | r13 |
-| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.128 ns; **0.763 ns in shift** | r13 (`make clock-tree`) |
+| core utilization | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | r16 (`make check-floorplan`) |
+| macro crossings at placement | none, or a short list | 136 nets (ratchet in the floorplan check) | r16 |
+| core clock setup, slow corner | met at 8.33 ns | met (+0.382 ns) | r16 |
+| hold, every mode and corner | met | met (worst +0.019 ns) | r16 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | r16 |
+| clock-pin slew at typical | 150 ps | 141.4 ps | r16 |
+| port registers against the clock mean | signoff's clocks check | pass | r16 |
+| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.212 ns; **0.643 ns** in both modes (0.597 ns in r15) | r16 (`make clock-tree`) |
 | route overflow | 0 | 0 | r11 |
-| routing rules, opens, shorts | none | none | r13 |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r13 |
-| antenna | none | none | r13 |
-| DRC with density | clean, no waiver | clean: main rules and density (r13 release run), main and extra rules (r11); 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r13, r11 |
-| LVS | clean | clean (25 of 25) | r13 |
-| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r13 |
-| power on `test=virus` | reported | 132.6 mW (typical) | r13 |
-| virus power above workload | virus > workload | 133.5 mW against 122.2 mW (`make virus-power`, ratio 1.092) | r13 |
-| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | r13 |
-| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.836% VDD, 0.783% VSS | r13 (`make ir-margin`) |
-| output window c - d, every corner | -0.5 to 4.0 ns | margins 0.962 ns and 1.711 ns | r13 (`make output-window`) |
-| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r13 |
-| four-state outputs after reset | no X | pass | r13 (`make fourstate`) |
+| routing rules, opens, shorts | none | none | r16 |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r16 |
+| antenna | none | none | r16 |
+| DRC with density | clean, no waiver | clean: main rules and density (r16 release run), main and extra rules (r11); 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r16, r11 |
+| LVS | clean | clean (25 of 25) | r16 |
+| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r16 |
+| power on `test=virus` | reported | 132.7 mW (typical) | r16 |
+| virus power above workload | virus > workload | 133.5 mW against 122.2 mW (`make virus-power`, ratio 1.092) | r16 |
+| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | r16 |
+| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.837% worst | r16 (`make ir-margin`) |
+| output window c - d, every corner | -0.5 to 4.0 ns | margins 1.010 ns and 1.713 ns | r16 (`make output-window`) |
+| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r16 |
+| four-state outputs after reset | no X | pass | r16 (`make fourstate`) |
 
 ## Use
 
