@@ -56,8 +56,7 @@ Release 1.0 remains declared on commit 79986b4 with run r13's figures, and
 its hand-off views rest on r13's database; no hand-off was built from r16.
 
 CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
-checkout of commit 188aaa3 with an empty HOME, in 773 s; the commits since
-change the ECO stage, which CI does not run, and the documents.
+checkout of commit 2a07a18 with an empty HOME, in 651 s.
 
 ## Targets
 
