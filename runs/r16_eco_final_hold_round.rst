@@ -95,8 +95,15 @@ kit's black boxes noted, not counted), LVS (25 of 25), rtl, equiv, power
 7.52 mV) pass. The routing item, tried again with signoff 1.6d, gives the
 same result as on r11 and r13.
 
-The full ``signoff run --record`` started beside it had not finished when
-this record was written.
+The full ``signoff run signoff/baq_chip.toml --record``, started beside
+it, ended at 12:29 with the DRC deck's main and extra rules (6,289 s)::
+
+   SIGNOFF OPEN baq_chip (not signed off): 27 passed; open: routing; not
+   applicable: lock, frozen, rebuilt, levels, faults, record
+
+   OPEN  routing  5 of 6 items passed (top_layer, the tool row)
+
+It wrote ``runs/signoff.csv``.
 
 Project checks (``make -k check-floorplan scan-check scan-check-final
 checks report-clocks path-compare``, with ``IR_REPORT`` set to the

@@ -14,4 +14,4 @@ r12,7000dab (stages to route of r11),sign-off without DRC (stopped),-0.233 (sign
 r13,79986b4 (stages to route of r11),release sign-off (SIGNOFF FAIL),-0.126 (signoff),over 2 endpoints,+0.009 (signoff),0,pass (main rules at release),51939,1122200,1754.9,2460,"ECO reading the extracted wires after each setup repair: electrical, clocks and hold pass; fail: slack (setup), routing (tool row, not honoured at release), record (stale signoff.csv); shift skew 0.763 ns; hand-off 7 of 7"
 r14,7fcf555 (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.432 (signoff),0,-0.0007 fast (signoff),0,not run,51939,,1754.9,2460,"ECO swapping 4 hold delay cells on the setup paths and centring the sample tap (sg13g2_dlygate4sd1_1); signoff --only timing: setup met, clocks and electrical pass, hold -0.0007 ns at 2 table_copy registers behind a new clock buffer; shift skew 0.593 ns (make clock-tree PASS)"
 r15,5e59e4d (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.325 (signoff),0,-0.027 fast (signoff),0,not run,51939,,1754.9,2460,"ECO mending shift hold at the data pins of retimed and port registers (116 delay cells); hold -0.027 ns at 16 scan inputs behind the shift round's clock buffer once its net was routed; shift skew 0.597 ns (make clock-tree PASS)"
-r16,8c140e5 (clean build of 838b453; ECO stage redone),release sign-off (SIGNOFF FAIL),+0.382 (signoff),0,+0.019 (signoff),0,pass (main rules at release),51939,1124182,1754.9,2460,"three-round ECO; release: fail routing (tool row, not honoured at release) and record (figures not yet recorded); slack, clocks, electrical, DRC, LVS, rtl, IR pass; project clock-tree FAIL (skew 0.643 ns in both modes); full --record run unfinished at landing"
+r16,8c140e5 (clean build of 838b453; ECO stage redone),full sign-off (SIGNOFF OPEN; release FAIL),+0.382 (signoff),0,+0.019 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51939,1124182,1754.9,2460,"three-round ECO; release: fail routing (tool row, not honoured at release) and record (figures not yet recorded); slack, clocks, electrical, DRC, LVS, rtl, IR pass; project clock-tree FAIL (skew 0.643 ns in both modes); full --record run SIGNOFF OPEN, only the tool row open"

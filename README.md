@@ -31,9 +31,11 @@ signoff` from a clean checkout of the final commit, which closure needs; that ru
 only routing (the tool row, which a release does not take as pending) and
 record (its figures not yet written to `runs/signoff.csv`) failing. Setup
 (+0.382 ns), hold (+0.019 ns), clocks, electrical, DRC with density (main
-rules), LVS, rtl, IR and power pass. The full `signoff run --record` on
-r16 had not finished when this README was written; `runs/signoff.csv`
-still holds run r11's figures.
+rules), LVS, rtl, IR and power pass. The full `signoff run
+signoff/baq_chip.toml --record` on r16's database, with the DRC deck's
+main and extra rules (1 h 45 min of DRC), gave **SIGNOFF OPEN**: 27
+passed, open only `baq_chip:routing:top_layer`, the tool row of
+`signoff/pending`. Its figures are in `runs/signoff.csv`.
 
 What is not signed off, and why:
 
@@ -49,8 +51,8 @@ What is not signed off, and why:
   signal-layers` stands in (no signal wire above Metal5, run r16). Tried
   again with signoff 1.6d on r16: same result.
 - **The closing run**: no `make signoff` from a clean checkout of 8c140e5
-  with an empty build folder has been run, and r16's full `--record` run
-  was unfinished at landing.
+  with an empty build folder has been run; r16 redid the ECO stage on it
+  in a build folder whose earlier stages came from 838b453.
 
 Release 1.0 remains declared on commit 79986b4 with run r13's figures, and
 its hand-off views rest on r13's database; no hand-off was built from r16.
@@ -63,7 +65,7 @@ checkout of commit 2a07a18 with an empty HOME, in 651 s.
 Figures come from run r16 (commit 8c140e5; `signoff run --release` and the
 project's checks on its final database) unless a row names another run:
 r11 is the last `make signoff` from a clean checkout (commit 16e0b25),
-whose `signoff run --record` wrote `runs/signoff.csv`.
+whose `signoff run --record` wrote `runs/signoff.csv` until r16's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -82,7 +84,7 @@ whose `signoff run --record` wrote `runs/signoff.csv`.
 | routing rules, opens, shorts | none | none | r16 |
 | signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r16 |
 | antenna | none | none | r16 |
-| DRC with density | clean, no waiver | clean: main rules and density (r16 release run), main and extra rules (r11); 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r16, r11 |
+| DRC with density | clean, no waiver | clean: main and extra rules with density (r16 full run, and r11); 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r16, r11 |
 | LVS | clean | clean (25 of 25) | r16 |
 | RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r16 |
 | power on `test=virus` | reported | 132.7 mW (typical) | r16 |
