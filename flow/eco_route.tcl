@@ -275,6 +275,7 @@ proc typical_slew {pin} {
   return [expr {max($r1, $r2, $f1, $f2)}]
 }
 
+# clock nets whose clock pins see a slow edge, each with those pins
 proc slow_clock_nets {limit typical_limit} {
   set nets [dict create]
   foreach pin [clock_sink_pins] {
@@ -284,51 +285,71 @@ proc slow_clock_nets {limit typical_limit} {
     }
     if {$slew > $limit || [typical_slew $pin] > $typical_limit} {
       set net [get_nets -of_objects $pin]
-      dict set nets [get_full_name $net] $net
+      dict lappend nets [get_full_name $net] $pin
     }
   }
   return $nets
 }
 
-# A sg13g2_buf_16 beside the loads of each clock net whose clock pins see a slow edge. Such a net's driver was
-# legalised on the far side of an SRAM, and its wire runs round the macro, since no vertical signal layer
-# crosses one. Returns the number of buffers.
+# the location of a pin, which on an SRAM lies far from the macro's origin
+proc eco_pin_location {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  }
+  return [list $x $y]
+}
+
+# A sg13g2_buf_16 at the slow clock pins of each clock net whose clock pins see a slow edge. Such a pin lies
+# far from its net's driver, often on the far side of an SRAM, since no vertical signal layer crosses one. Only
+# the slow pins move to the new net, so the net's other loads keep their arrival: run r16 buffered every load
+# of each such net beside the loads' centre, which clocked the lane's trellis and block clock gates one buffer
+# later and the block_level16 registers beside the driver a buffer and a wire back later, and the project's
+# skew check failed at 0.643 ns; its buffer beside the centre also left the survivor SRAM's clock pin at 0.279
+# ns of slew at slow, at the end of the same long wire. A lone slow pin gets its buffer at the pin; several
+# get it at the standard-cell pin among them nearest their centre (the centre itself may lie over an SRAM,
+# where the placer finds no row: run r13's first try stopped with a floating-point exception there).
+# Returns the number of buffers.
 set ::eco_clock_nets {}
 proc eco_clock_buffers {limit typical_limit} {
   set clock_buffers 0
-  dict for {name net} [slow_clock_nets $limit $typical_limit] {
-    set loads [get_pins -of_objects $net -filter "direction==input"]
+  dict for {name pins} [slow_clock_nets $limit $typical_limit] {
     set x 0
     set y 0
-    foreach pin $loads {
-      set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-      set x [expr {$x + [lindex $location 0]}]
-      set y [expr {$y + [lindex $location 1]}]
+    foreach pin $pins {
+      lassign [eco_pin_location $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
     }
-    set count [llength $loads]
-    # The buffer goes at the standard-cell load nearest the loads' centre: the centre itself may lie over an
-    # SRAM, where the placer finds no row (run r13's first try stopped with a floating-point exception there).
+    set count [llength $pins]
     set cx [expr {$x / $count}]
     set cy [expr {$y / $count}]
-    set best ""
-    foreach pin $loads {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      if {[[$inst getMaster] isBlock]} {
-        continue
+    if {$count == 1} {
+      set site [list $cx $cy]
+    } else {
+      set best ""
+      foreach pin $pins {
+        if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+          continue
+        }
+        set location [eco_pin_location $pin]
+        set distance [expr {abs([lindex $location 0] - $cx) + abs([lindex $location 1] - $cy)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set site $location
+        }
       }
-      set location [$inst getLocation]
-      set distance [expr {abs([lindex $location 0] - $cx) + abs([lindex $location 1] - $cy)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set site $location
+      if {$best eq ""} {
+        error "ECO: clock net $name has several slow SRAM clock pins and no slow standard-cell pin to buffer beside"
       }
     }
-    if {$best eq ""} {
-      error "ECO: clock net $name has no standard-cell load to buffer beside"
-    }
-    insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
+    set names [lmap pin $pins {get_full_name $pin}]
+    set slews [lmap pin $pins {format %.3f [get_property $pin slew_max]}]
+    puts "ECO2: clock net $name: buffer at [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]]\
+      for [llength [get_pins -of_objects [get_nets $name] -filter "direction==input"]] loads' $count slow pins: $names (slew at slow $slews ns)"
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name eco_clock_buffer -net_name eco_clock_net \
       -location [list [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]]]
-    lappend ::eco_clock_nets [get_nets -of_objects [lindex $loads 0]]
+    lappend ::eco_clock_nets [get_nets -of_objects [lindex $pins 0]]
     incr clock_buffers
   }
   return $clock_buffers

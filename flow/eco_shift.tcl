@@ -6,7 +6,8 @@
 #   take clk_core through it in shift, land nearer the middle of the clk_core registers' spread. The tree
 #   stage set that delay on placement estimates; on the routed chip of run r10 the sample registers arrived
 #   from 2.36 ns, 0.75 ns ahead of the latest clk_core register (the project's skew limit is 0.6 ns);
-# - gives each clock net whose clock pins see a slow edge a buffer beside its loads (eco_clock_buffers);
+# - gives the slow clock pins of each clock net whose clock pins see a slow edge a buffer of their own, at
+#   those pins (eco_clock_buffers);
 # - mends shift hold at the data pins of the registers whose clock it took later, and of the sample port
 #   registers, which the tester drives right after the clock, with delay cells within the functional setup
 #   slack that the first round measured there;
@@ -212,11 +213,11 @@ set before [eco_snapshot]
 
 
 
-# Clock nets with slow edges at their clock pins get a buffer beside their loads. signoff holds clock-pin
+# The slow clock pins of each clock net get a buffer of their own, at those pins. signoff holds clock-pin
 # slew to 150 ps at the typical corner, which this session loads beside slow and fast (CORNERS). (Run r13's
 # first tries put these buffers in the functional round; inserted next to its global-route estimate, they
 # stopped the session, with a floating-point exception and then with RSZ-0074.)
-puts "ECO2: [eco_clock_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] clock nets get a buffer beside their loads"
+puts "ECO2: [eco_clock_buffers $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)] clock nets get a buffer at their slow clock pins"
 
 # clk_core registers that no multiplexer feeds, then each multiplexer's test input
 set muxed [dict create]
@@ -373,6 +374,10 @@ eco_extract 5_5_eco_shift_after
 eco_read_parasitics 5_5_eco_shift_after
 eco_summary after
 shift_skew after
-puts "ECO2 after: [dict size [slow_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)]] clock nets with clock pins over $::env(ECO_CLOCK_SLEW) ns at slow or $::env(ECO_CLOCK_SLEW_TYP) ns at typical"
+set slow_after [slow_clock_nets $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_SLEW_TYP)]
+puts "ECO2 after: [dict size $slow_after] clock nets with clock pins over $::env(ECO_CLOCK_SLEW) ns at slow or $::env(ECO_CLOCK_SLEW_TYP) ns at typical"
+dict for {name pins} $slow_after {
+  puts "ECO2 after: clock net $name: [lmap pin $pins {format {%s %.3f} [get_full_name $pin] [get_property $pin slew_max]}]"
+}
 report_checks -path_delay min -group_path_count 3 -format end
 puts ECO2_DONE
