@@ -496,9 +496,14 @@ and routes only what it changes, in three rounds:
    register with less than 0.3 ns of functional hold for the second round,
    and writes its database before extracting for that round.
 3. ``flow/eco_shift.tcl``, shift mode, with the typical corner loaded
-   beside slow and fast: a ``sg13g2_buf_16`` beside the loads of each
-   clock net whose clock pins see more than 0.22 ns of slew at slow or
-   0.135 ns at typical (signoff's limit is 150 ps at typical); then, at
+   beside slow and fast: a ``sg13g2_buf_16`` for the slow clock pins of
+   each clock net whose clock pins see more than 0.22 ns of slew at slow
+   or 0.135 ns at typical (signoff's limit is 150 ps at typical), at the
+   pin when only one is slow, else at the slow standard-cell pin nearest
+   their centre; the net's other loads keep their driver, and with it
+   their arrival (up to commit 8c140e5 the buffer took every load of the
+   net, beside the loads' centre, and clocked the H lane's trellis and
+   block clock gates one buffer later: run r16's skew of 0.643 ns); then, at
    the test input of each clock multiplexer, the delay cell, of four
    tried in turn, that brings the middle of the registers that take
    ``clk_core`` through it in shift nearest the middle of the ``clk_core``

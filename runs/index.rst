@@ -33,3 +33,4 @@ Records
    r14_eco_delay_swap_and_tap
    r15_eco_retimed_data_pins
    r16_eco_final_hold_round
+   r17_eco_slow_pin_buffers

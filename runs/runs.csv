@@ -15,3 +15,4 @@ r13,79986b4 (stages to route of r11),release sign-off (SIGNOFF FAIL),-0.126 (sig
 r14,7fcf555 (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.432 (signoff),0,-0.0007 fast (signoff),0,not run,51939,,1754.9,2460,"ECO swapping 4 hold delay cells on the setup paths and centring the sample tap (sg13g2_dlygate4sd1_1); signoff --only timing: setup met, clocks and electrical pass, hold -0.0007 ns at 2 table_copy registers behind a new clock buffer; shift skew 0.593 ns (make clock-tree PASS)"
 r15,5e59e4d (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.325 (signoff),0,-0.027 fast (signoff),0,not run,51939,,1754.9,2460,"ECO mending shift hold at the data pins of retimed and port registers (116 delay cells); hold -0.027 ns at 16 scan inputs behind the shift round's clock buffer once its net was routed; shift skew 0.597 ns (make clock-tree PASS)"
 r16,8c140e5 (clean build of 838b453; ECO stage redone),full sign-off (SIGNOFF OPEN; release FAIL),+0.382 (signoff),0,+0.019 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51939,1124182,1754.9,2460,"three-round ECO; release: fail routing (tool row, not honoured at release) and record (figures not yet recorded); slack, clocks, electrical, DRC, LVS, rtl, IR pass; project clock-tree FAIL (skew 0.643 ns in both modes); full --record run SIGNOFF OPEN, only the tool row open"
+r17,9c8cab8 (stages to route of r16),timing sign-off (SIGNOFF PARTIAL),+0.369 (signoff),0,+0.076 (signoff),0,not run,51939,,1754.9,2460,"ECO shift round buffers only the slow clock pins, at the pins (2 buffers); signoff --only timing: 8 of 8 groups pass, clock-pin slew at typical 143.4 ps; make clock-tree PASS (skew 0.535 ns func, 0.552 ns shift; insertion 3.117 ns)"
