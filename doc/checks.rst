@@ -57,10 +57,12 @@ Checks
        judged, since signoff holds port registers to their mean. A net with
        more than 32 register clock pins means that no tree is built.
      - ``3_place.odb``, which has no tree.
-     - FAIL on ``6_final.odb`` of run r16 with its SPEF: insertion
-       3.212 ns, skew 0.643 ns in both modes, from ``path_metric[54]`` to
-       ``block_level16[23]``, whose clock gate hangs on the ECO's clock
-       buffer (run r16's record). Runs r14 and r15 passed (0.593 and
+     - PASS on ``6_final.odb`` of run r18 with its SPEF: insertion
+       3.117 ns, skew 0.552 ns in ``shift`` and 0.535 ns in ``func``, from
+       ``path_metric[54]`` (run r17, the same commit on r16's routed
+       database, gave the same). Run r16 failed with 0.643 ns in both
+       modes, at ``block_level16[23]``, whose clock gate hung on the ECO's
+       clock buffer (run r16's and r17's records). Runs r14 and r15 passed (0.593 and
        0.597 ns) once the ECO centred the sample tap; r13 failed with
        0.763 ns in ``shift`` and r11 with 0.746 ns. Run r06 passed
        (3.228 ns, 0.491 and 0.561 ns).
@@ -80,8 +82,9 @@ Checks
        late c against the early d.
      - A window of 1.0 to 1.5 ns, which cannot hold 0.5 ns of margin on
        both sides.
-     - PASS on ``6_final.odb`` of run r16 with its SPEF: worst margins
-       1.010 ns and 1.713 ns (r13: 0.962 ns and 1.711 ns).
+     - PASS on ``6_final.odb`` of run r18 with its SPEF: worst margins
+       1.011 ns and 1.711 ns (r16: 1.010 ns and 1.713 ns; r13: 0.962 ns and
+       1.711 ns).
    * - utilization and crossings
      - 53% standard-cell utilization at the floorplan, or at most that in
        the outline frozen with the RTL; no net of up to 32 pins straight
@@ -91,9 +94,9 @@ Checks
        holds the macros, halos and pins to the plan, on the placed database.
      - ``tests/cases/floorplan_bad_layout.json`` in
        ``make check-floorplan-bad`` (137 crossing nets among its faults).
-     - PASS on the placed database of runs r11 and r13 (one database):
-       utilization 49.4% in the frozen outline, 136 crossing nets; the goal
-       of none is open.
+     - PASS on the placed database of runs r11 and r13 (one database), and
+       of run r18: utilization 49.4% in the frozen outline, 136 crossing
+       nets; the goal of none is open.
    * - ``virus-power``
      - The virus's netlist power exceeds the sustained workload's.
      - Verilator runs of ``+test=workload`` and ``+test=virus`` on one gate
@@ -103,8 +106,9 @@ Checks
        corner for each activity in the same way, with the SPEF when there
        is one. At least 95% of the pins must be annotated.
      - Each run judged with the other's activity (``--swap``).
-     - PASS on the netlist of ``6_final.odb`` of run r16 with its SPEF:
-       virus 133.5 mW, workload 122.2 mW (ratio 1.092), typical corner.
+     - PASS on the netlist of ``6_final.odb`` of run r18 with its SPEF:
+       virus 133.454 mW, workload 122.193 mW (ratio 1.092), typical corner
+       (r16: 133.5 and 122.2 mW).
    * - ``ir-margin``
      - Static IR drop at most 2% (24 mV) on VDD and on VSS at 1.25 times
        the virus power.
@@ -118,7 +122,9 @@ Checks
        (signoff: 0.669% on VDD at 132.6 mW). PASS on run r13's release report: 0.836% on VDD and 0.783% on VSS at
        1.25 times the virus power (signoff: 0.669% and 0.627% at 132.6 mW).
        PASS on run r16's release report: 0.837% worst at 1.25 times the
-       virus power (signoff: 0.669% and 0.627% at 132.7 mW).
+       virus power (signoff: 0.669% and 0.627% at 132.7 mW). PASS on run
+       r18's full report: 0.836% worst (signoff: 0.669% and 0.627% at
+       132.6 mW).
    * - ``signal-layers``
      - Signal wires on Metal1 to Metal5. It stands in for signoff's
        ``routing:top_layer`` item, which counts the chip's own ports, pins
@@ -129,7 +135,7 @@ Checks
        105 um inside the die edge, fails. Supply pins are left out.
      - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
        and a pin away from the bond pads.
-     - PASS on run r16's DEF: no signal wire above Metal5, 62 port pins,
+     - PASS on run r18's DEF (and r16's): no signal wire above Metal5, 62 port pins,
        all at bond pads.
 
 Running the checks

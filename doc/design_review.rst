@@ -131,7 +131,7 @@ major where it would be met only by chance or with rework.
        plan).
      - clock insertion and skew script in both modes: passed in run r06
        (skew 0.491 ns in ``func``, 0.561 ns in ``shift``, insertion
-       3.228 ns)
+       3.228 ns) and in the closing run r18 (0.535 and 0.552 ns, 3.117 ns)
    * - 14
      - A block sent in fixed 3-bit codes names a level among the eight that
        its trellis state allows, so it cannot be decoded without the start

@@ -1137,13 +1137,16 @@ Open items
 
 The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
-paragraph and targets table give the state of the latest runs: r11, the
-closing run from a clean checkout, and r13, the ECO stage of commit 79986b4
-on r11's routed database, on which release 1.0's figures and hand-off rest.
-Open at release 1.0:
+paragraph and targets table give the state of the latest runs. Run r18,
+``make signoff`` from a clean checkout of commit 9c8cab8, ended SIGNOFF
+OPEN with only signoff's signal-layer item open, and every project check
+passing; the hand-off views were written from its database and read back
+by ``make handoff-check`` (7 of 7). Release 1.0 (commit 79986b4, run r13)
+is the last declared release; the figures of this manual that name run
+r13 have not been taken again from r18, except where a row names r18.
+Open at run r18:
 
-- functional setup, -0.126 ns at two traceback endpoints (pending row);
 - signoff's signal-layer item, which counts the bond pad ports (tool row;
-  ``make signal-layers`` stands in);
-- the project's shift-mode clock skew, 0.763 ns against 0.6 ns, which
-  needs a change at the tree stage (run r13's record).
+  ``make signal-layers`` stands in, PASS on r18);
+- the crossing goal: 136 nets cross a macro at placement with a detour
+  over 100 um, against the goal of none.

@@ -276,7 +276,7 @@ ninetieth percentile of their positions).
 Drop at the virus power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Signoff's power check on ``test=virus`` (run r10, typical corner; 132.6 mW in all in runs r11 and r13) puts
+Signoff's power check on ``test=virus`` (run r10, typical corner; 132.6 mW in all in runs r11, r13 and r18) puts
 74.9 mW on the core's VDD net, 62.4 mA at 1.2 V. The six VDD pads share it
 at about 10.4 mA each, and the largest current in any segment of the grid
 is 14.3 mA, at a pad's connection to the ring. Inside the core, the current
@@ -285,7 +285,7 @@ and through their via stacks down to the Metal1 rails of the 465 rows, so a
 via stack carries a few microamperes. The budget from pad to rail is 1.6% of
 1.2 V, 19.2 mV, at the virus power, and 24 mV at 1.25 times it.
 
-.. list-table:: Static drop, run r13 (signoff's solution of its release run; 1.25 times by linear scaling)
+.. list-table:: Static drop, runs r13 and r18 (signoff's solution; the same figures to 0.01 mV; 1.25 times by linear scaling)
    :header-rows: 1
 
    * - Region
@@ -315,7 +315,7 @@ via stack carries a few microamperes. The budget from pad to rail is 1.6% of
      - 8.00 mV
 
 .. image:: images/ir_VDD.png
-   :alt: static VDD voltage over the die, run r13
+   :alt: static VDD voltage over the die, run r18
 
 The worst VDD node lies at (1,633, 1,384) um and the worst VSS node at
 (1,641, 1,342) um, beside the northwest corner of the V input buffer: the
@@ -551,7 +551,10 @@ hold in every mode and corner, and setup misses by -0.126 ns at two
 endpoints. With the three rounds of commit 8c140e5, run r16 passes every
 timing item of signoff (setup +0.382 ns, hold +0.019 ns), and the
 project's skew limit fails at 0.643 ns (the runs' records give the
-causes).
+causes). With the shift round's clock buffers at the slow clock pins
+alone (commit 9c8cab8), run r18, the closing run from a clean checkout,
+passes every timing item (setup +0.369 ns, hold +0.076 ns) and the skew
+limit (0.552 ns).
 
 On run r07's database the two rounds routed 510 of about 69,700 nets with
 0 violations, and the routed chip read -0.309 ns against the first round's

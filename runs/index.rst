@@ -34,3 +34,4 @@ Records
    r15_eco_retimed_data_pins
    r16_eco_final_hold_round
    r17_eco_slow_pin_buffers
+   r18_clean_closing_run

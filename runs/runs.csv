@@ -16,3 +16,4 @@ r14,7fcf555 (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.432 (sign
 r15,5e59e4d (stages to route of r11),timing sign-off (SIGNOFF FAIL),+0.325 (signoff),0,-0.027 fast (signoff),0,not run,51939,,1754.9,2460,"ECO mending shift hold at the data pins of retimed and port registers (116 delay cells); hold -0.027 ns at 16 scan inputs behind the shift round's clock buffer once its net was routed; shift skew 0.597 ns (make clock-tree PASS)"
 r16,8c140e5 (clean build of 838b453; ECO stage redone),full sign-off (SIGNOFF OPEN; release FAIL),+0.382 (signoff),0,+0.019 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51939,1124182,1754.9,2460,"three-round ECO; release: fail routing (tool row, not honoured at release) and record (figures not yet recorded); slack, clocks, electrical, DRC, LVS, rtl, IR pass; project clock-tree FAIL (skew 0.643 ns in both modes); full --record run SIGNOFF OPEN, only the tool row open"
 r17,9c8cab8 (stages to route of r16),timing sign-off (SIGNOFF PARTIAL),+0.369 (signoff),0,+0.076 (signoff),0,not run,51939,,1754.9,2460,"ECO shift round buffers only the slow clock pins, at the pins (2 buffers); signoff --only timing: 8 of 8 groups pass, clock-pin slew at typical 143.4 ps; make clock-tree PASS (skew 0.535 ns func, 0.552 ns shift; insertion 3.117 ns)"
+r18,9c8cab8 (clean checkout; empty build folder),make signoff (SIGNOFF OPEN),+0.369 (signoff),0,+0.076 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51906,1121678,1754.9,2460,"closing run of the closure issue: make signoff from a clean checkout, exit 0; full signoff --record SIGNOFF OPEN, 27 passed, only routing:top_layer (tool row) open; every project check passes (clock-tree skew 0.552 ns, insertion 3.117 ns); hand-off views built and checked"

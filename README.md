@@ -11,89 +11,85 @@ stream on a forwarded clock. The core runs at 120 MHz with nine SRAMs in an
 
 ![routed chip](doc/images/baq_chip_routed.png)
 
-The picture shows the routed chip of run r16 on Metal4 and Metal5 (cells in
+The picture shows the routed chip of run r18 on Metal4 and Metal5 (cells in
 grey): the survivor memories of the trellis on the north and west edges,
 input buffers and gain memories on the east and south edges, the packer
 buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Not signed off.** The RTL is frozen at commit be9a534 (4 trellis states).
-The design and flow now stand at commit 8c140e5, whose changes since
-release 1.0 (commit 79986b4, figures of run r13) are in the ECO stage only.
-Run r16 built everything up to the routed database once, from a clean
-checkout of 838b453 with an empty build folder; the ECO stage was then
-redone in the same folder on 8c140e5 (the stages before it read nothing
-that changed, so the content stamps kept them). This is not a `make
-signoff` from a clean checkout of the final commit, which closure needs; that run has not been made.
+**Not signed off (SIGNOFF OPEN): only signoff's tool row is open.** The
+RTL is frozen at commit be9a534 (4 trellis states). Run r18 is the
+closing run: `make signoff` from a clean checkout of commit 9c8cab8 with
+an empty build folder, 14:22 to 18:12 on 8 threads (1 h 44 min to the
+GDS, 1 h 46 min of signoff, 20 min of project checks), exit 0. Commits
+after 9c8cab8 change the records, the documents and the text of the
+pending row only.
 
-`signoff run --release` on r16's database: SIGNOFF FAIL, 27 passed, with
-only routing (the tool row, which a release does not take as pending) and
-record (its figures not yet written to `runs/signoff.csv`) failing. Setup
-(+0.382 ns), hold (+0.019 ns), clocks, electrical, DRC with density (main
-rules), LVS, rtl, IR and power pass. The full `signoff run
-signoff/baq_chip.toml --record` on r16's database, with the DRC deck's
-main and extra rules (1 h 45 min of DRC), gave **SIGNOFF OPEN**: 27
-passed, open only `baq_chip:routing:top_layer`, the tool row of
-`signoff/pending`. Its figures are in `runs/signoff.csv`.
+- The full `signoff run signoff/baq_chip.toml --record`, with the DRC
+  deck's main and extra rules, gave **SIGNOFF OPEN**: 27 passed, open only
+  `baq_chip:routing:top_layer`, the tool row of `signoff/pending`. Setup
+  +0.369 ns, hold +0.076 ns, clocks, electrical, DRC, LVS, rtl, power and
+  IR pass. Its figures are in `runs/signoff.csv`.
+- Every project check passes on r18's database: floorplan and
+  utilization, scan shift on the placed and the final netlist, four-state,
+  clock tree (skew 0.552 ns, insertion 3.117 ns, both modes), output
+  window, virus against workload power, IR at 1.25 times the virus power,
+  and signal layers.
+- `make handoff` built the hand-off views from r18's database, and `make
+  handoff-check` passed 7 of 7 (`make handoff-check-bad` failed on each
+  spoilt view).
 
-What is not signed off, and why:
+What is open, and why:
 
-- **Clock skew** (the project's own limit, 0.6 ns, `make clock-tree`):
-  0.643 ns in both modes in r16 (0.597 ns in r15, 0.593 ns in r14). The
-  sample registers now sit inside the `clk_core` window in shift, but the
-  ECO's clock buffer on the H lane's block gate net and its routing of the
-  trunk nets again took the latest register 51 ps later than in r15 (run
-  r16's record gives the next steps).
 - **Signal layers** (`routing:top_layer`): the item counts the chip's own
   62 bond pad ports on TopMetal2 as signal shapes, so it cannot pass for a
   padded chip. Its pending row starts with 'tool:', and `make
-  signal-layers` stands in (no signal wire above Metal5, run r16). Tried
-  again with signoff 1.6d on r16: same result.
-- **The closing run**: no `make signoff` from a clean checkout of 8c140e5
-  with an empty build folder has been run; r16 redid the ECO stage on it
-  in a build folder whose earlier stages came from 838b453.
+  signal-layers` stands in (no signal wire above Metal5, run r18). Tried
+  again with signoff 1.6d on r18: same result. Since `signoff run
+  --release` takes no pending row, a release run fails on this item, and
+  no release has been declared on r18.
+- **Goals**: macro crossings at placement stand at 136 nets against the
+  goal of none (held by the floorplan check so that they cannot grow).
 
-Release 1.0 remains declared on commit 79986b4 with run r13's figures, and
-its hand-off views rest on r13's database; no hand-off was built from r16.
+Release 1.0 remains declared on commit 79986b4 with run r13's figures.
 
 CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
-checkout of commit 2a07a18 with an empty HOME, in 651 s.
+checkout of commit 9c8cab8 with an empty HOME, in 660 s.
 
 ## Targets
 
-Figures come from run r16 (commit 8c140e5; `signoff run --release` and the
-project's checks on its final database) unless a row names another run:
-r11 is the last `make signoff` from a clean checkout (commit 16e0b25),
-whose `signoff run --record` wrote `runs/signoff.csv` until r16's.
+Figures come from run r18 (commit 9c8cab8; `make signoff` from a clean
+checkout: the full `signoff run --record` and the project's checks on its
+final database) unless a row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r16 |
-| bench, coverage, mutants, gatesim | pass | pass | r16 |
-| cells | nearest 33,000 with 4 to 8 states | 51,939 logic cells without the synthesis buffers (105,655 cells in the synthesized netlist, signoff's `synth_cells`), 4 states | r11 |
-| core utilization | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | r16 (`make check-floorplan`) |
-| macro crossings at placement | none, or a short list | 136 nets (ratchet in the floorplan check) | r16 |
-| core clock setup, slow corner | met at 8.33 ns | met (+0.382 ns) | r16 |
-| hold, every mode and corner | met | met (worst +0.019 ns) | r16 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | r16 |
-| clock-pin slew at typical | 150 ps | 141.4 ps | r16 |
-| port registers against the clock mean | signoff's clocks check | pass | r16 |
-| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.212 ns; **0.643 ns** in both modes (0.597 ns in r15) | r16 (`make clock-tree`) |
-| route overflow | 0 | 0 | r11 |
-| routing rules, opens, shorts | none | none | r16 |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r16 |
-| antenna | none | none | r16 |
-| DRC with density | clean, no waiver | clean: main and extra rules with density (r16 full run, and r11); 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r16, r11 |
-| LVS | clean | clean (25 of 25) | r16 |
-| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r16 |
-| power on `test=virus` | reported | 132.7 mW (typical) | r16 |
-| virus power above workload | virus > workload | 133.5 mW against 122.2 mW (`make virus-power`, ratio 1.092) | r16 |
-| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | r16 |
-| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.837% worst | r16 (`make ir-margin`) |
-| output window c - d, every corner | -0.5 to 4.0 ns | margins 1.010 ns and 1.713 ns | r16 (`make output-window`) |
-| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r16 |
-| four-state outputs after reset | no X | pass | r16 (`make fourstate`) |
+| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r18 |
+| bench, coverage, mutants, gatesim | pass | pass (lines and branches 100%, mutants 96.7%) | r18 |
+| cells | nearest 33,000 with 4 to 8 states | 51,906 logic cells without the synthesis buffers (signoff's `logic_cells`; 105,655 cells in the synthesized netlist, `synth_cells`), 4 states | r18 |
+| core utilization | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | r18 (`make check-floorplan`) |
+| macro crossings at placement | none, or a short list | 136 nets (ratchet in the floorplan check) | r18 |
+| core clock setup, slow corner | met at 8.33 ns | met (+0.369 ns) | r18 |
+| hold, every mode and corner | met | met (worst +0.076 ns) | r18 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | r18 |
+| clock-pin slew at typical | 150 ps | 143.4 ps | r18 |
+| port registers against the clock mean | signoff's clocks check | pass (port skew 0.350 ns) | r18 |
+| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.117 ns; 0.552 ns (shift), 0.535 ns (func) | r18 (`make clock-tree`) |
+| route overflow | 0 | 0 (global route, every layer) | r18 |
+| routing rules, opens, shorts | none | none (0 router violations) | r18 |
+| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r18 |
+| antenna | none | none | r18 |
+| DRC with density | clean, no waiver | clean: main and extra rules with density; 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r18 |
+| LVS | clean | clean (25 of 25) | r18 |
+| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r18 |
+| power on `test=virus` | reported | 132.6 mW (typical) | r18 |
+| virus power above workload | virus > workload | 133.5 mW against 122.2 mW (`make virus-power`, ratio 1.092) | r18 |
+| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | r18 |
+| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.836% worst | r18 (`make ir-margin`) |
+| output window c - d, every corner | -0.5 to 4.0 ns | margins 1.011 ns and 1.711 ns | r18 (`make output-window`) |
+| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r18 |
+| four-state outputs after reset | no X | pass | r18 (`make fourstate`) |
 
 ## Use
 
@@ -112,7 +108,7 @@ and is not committed.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
-| `make signoff` | outside CI: from a clean checkout, the flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full, and every project check; about 3 h 35 min on 8 threads (run r11: 1 h 24 min to the GDS, 2 h 10 min of signoff, 1 h 53 min of it in the DRC decks) |
+| `make signoff` | outside CI: from a clean checkout, the flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full, and every project check; about 3 h 50 min on 8 threads (run r18: 1 h 44 min to the GDS, 1 h 46 min of signoff, most of it in the DRC decks, 20 min of project checks) |
 | `make handoff` | after `make signoff`: the hand-off views under `build/handoff` (GDS, netlists, LEF abstract, Liberty at three corners, SPEF, SDC, virus activity, IR maps), each read once by its consuming tool (`make handoff-check`) |
 
 ## Documents
