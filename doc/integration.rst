@@ -1131,6 +1131,12 @@ Known limits
   ``baq_chip_pg.v`` as well. The pinout above and the GDS hold them.
 - ``handoff-check`` reads ``baq_chip.v`` but not ``baq_chip_pg.v``, and
   times the shift mode on the netlist without parasitics.
+- ``handoff-check``'s timing item reads the three corners in one session
+  and prints the worst setup and hold that session reports (-5.058 ns and
+  -0.366 ns on run r18's views, -5.201 ns and -0.366 ns on r13's). With
+  several corners loaded those figures are not the chip's slack (signoff,
+  one corner at a time, read +0.369 ns and +0.076 ns on r18); the item
+  judges that the views are read and annotated, not their timing.
 
 Open items
 ----------

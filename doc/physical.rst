@@ -537,7 +537,8 @@ and routes only what it changes, in three rounds:
    and functional hold are the same paths on the same clock tree. Only
    the nets whose pins changed, and the trunk nets, are routed again,
    with the same detailed route, antenna repair and fill as the second
-   round. In run r15 the
+   round. The trunk nets are routed again even when the round adds no
+   cell (274 nets in runs r17 and r18). In run r15 the
    second round's clock buffer, whose net has no wire while that round
    times it, took the clock of 16 registers about 0.15 ns later once
    routed, and their scan inputs missed hold by up to 0.027 ns.
