@@ -55,7 +55,8 @@ What is open, and why:
 Release 1.0 remains declared on commit 79986b4 with run r13's figures.
 
 CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
-checkout of commit 9c8cab8 with an empty HOME, in 660 s.
+checkout of commit 9c8cab8 with an empty HOME, in 660 s, and again on
+42eb9bb (records and documents after r18), in 828 s.
 
 ## Targets
 
