@@ -22,7 +22,7 @@ endef
 
 # four-state outputs after reset
 fourstate:
-	$(CHECK)/check_fourstate.py
+	$(CHECK)/check_fourstate.py $(FOURSTATE_ARGS)
 
 fourstate-bad:
 	$(call expect_failure,$(CHECK)/check_fourstate.py --work build/checks/fourstate_bad \

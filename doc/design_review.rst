@@ -248,3 +248,67 @@ major where it would be met only by chance or with rework.
      - minor
      - No fences are used.
      - run r08
+
+Review of the first ECO
+-----------------------
+
+The first ECO (input clipping status, release 1.2) was read before it was
+made, against the requirements, the interface manual and the released RTL.
+Cases of ordinary operation, resets and clears, scan and the sign-off
+set-up were worked through it. The logic held in every case tried, and the
+four faults below were taken into the ECO before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the gain loop working a lane clips about every 70 us at 4-sigma
+       loading, against 6.4 us for a read and clear, so a clip bit in the
+       alert would keep ``ring_alert`` high through nearly every echo window
+       and hide drops.
+     - major
+     - ``ring_alert`` stays the OR of the five error bits. The clip bits are
+       flags read on the ring, not a rate.
+     - bench case ``+test=clip`` on the patched RTL: both lanes clip with no
+       drop and ``ring_alert`` stays low, then a forced drop raises it
+   * - E2
+     - The sample capture leaves hold the latest shift arrival (3.117 ns,
+       skew 0.552 ns against 0.6 ns) and the worst clock-pin slew (143.4 ps
+       against 150 ps). A leaf with eight loads breaks the kit's fanout limit
+       with a ninth, and the nearest leaf can be a gated one that opens once
+       in four blocks, which would lose clips.
+     - major
+     - Each new clock sink joins a leaf chosen by rule: ungated, at most
+       seven loads, clock-pin slew under 135 ps at typical with the new
+       load, arrival inside the window of both modes. Where none qualifies,
+       a leaf buffer is added as the release's shift round adds one.
+     - ``make clock-tree`` in both modes and signoff's timing on the routed
+       ECO database, and the bench's clip case on the ECO netlist
+   * - E3
+     - A configuration must include the locked limits file of its own
+       name, and the release's pending row does not cover a new name, so
+       the ECO would read SIGNOFF FAIL on the lock and the tool item.
+     - major
+     - ``signoff/baq_chip_eco1.limits.toml`` holds the release's limits
+       under the ECO's name. The ECO's own goals (cells added, moved and
+       removed) stay in its configuration, and ``signoff/pending`` gets the
+       tool row under the new name.
+     - the ECO's ``signoff run`` with the lock item passing
+   * - E4
+     - The new snapshot and hold flops sit beside the sample handshake
+       synchronizers, whose first stage the release's stitcher puts right
+       before the second. A new flop after its nearest chain flop can land
+       between them, and eight new flops in one chain break the balance of
+       one flop.
+     - major
+     - New flops go only after a flop that is no synchronizer's first stage,
+       spread over the shortest chains, with shift hold mended at their
+       scan inputs.
+     - signoff's crossings check and ``make scan-check-final`` on the ECO
+       netlist

@@ -1,11 +1,11 @@
 Interface
 =========
 
-This manual defines what ``baq_chip`` does at its pads and in its ring
-registers, exactly enough to build a reference model and a testbench from
-it. The reference model in ``model/baq_model.py`` implements every rule
-below bit for bit. Where two requests can meet on one address or resource,
-the outcome is given, or the order is stated to be free.
+This manual defines what ``baq_chip`` of release 1.2 does at its pads and
+in its ring registers, exactly enough to build a reference model and a
+testbench from it. The reference model in ``model/baq_model.py`` implements
+every rule below bit for bit. Where two requests can meet on one address or
+resource, the outcome is given, or the order is stated to be free.
 
 Pads
 ----
@@ -65,7 +65,7 @@ use ``sg13g2_IOPadOut30mA``, and ``ring_dout`` and ``ring_alert`` use
    * - ``ring_alert``
      - out
      - ``clk_ring``
-     - high while any sticky status bit is set
+     - high while any drop or long-line sticky bit is set
    * - ``scan_en``, ``test_mode``
      - in
      - static
@@ -138,6 +138,15 @@ only if the buffer has 128 free words and the queue has a free entry, as
 seen by the sample domain. Otherwise the whole block is dropped: none of
 its samples is stored, its index is used up, the lane's drop counter
 increments (saturating at 255) and the lane's drop sticky bit is set.
+
+Input clipping
+~~~~~~~~~~~~~~
+
+A lane's clip sticky bit is set by every sample taken into a line whose I or
+Q is at a full-scale code, -128 or +127. A sample counts whether its block
+is admitted or dropped. Samples of an ignored line, and samples that arrive
+while the stream logic is in reset, are not taken and set nothing. The bit
+stays set until a status clear or a chip reset.
 
 Sustained limits
 ~~~~~~~~~~~~~~~~
@@ -410,10 +419,14 @@ status and the configuration just written.
      - ``h_drops``
      - 0
      - H blocks dropped at the input, saturating
-   * - 135:134
+   * - 135
+     - ``v_clip``
      - 0
-     -
-     -
+     - sticky: a V sample was at full scale
+   * - 134
+     - ``h_clip``
+     - 0
+     - sticky: an H sample was at full scale
    * - 133
      - ``ready``
      - 0
@@ -485,11 +498,15 @@ bits above the length are ignored. The reset table gives every rank its own
 number in 3 bits (length field 2, codeword j). The table must be a prefix
 code for a decoder, but the chip does not check it.
 
-``ring_alert`` is the OR of the five sticky bits. A load with
-``status_clear`` at 1 clears all three counters and the five sticky bits; an
-event in the same ``clk_core`` or ``clk_sample`` cycle as the clear is
-counted after it. ``ready`` is not cleared. Status reaches the holding
-registers within 2 us of its event, so a load then shows it.
+``ring_alert`` is the OR of the five drop and long-line sticky bits, and
+the clip bits take no part in it. A load with ``status_clear`` at 1 clears
+all three counters and the seven sticky bits; an event in the same
+``clk_core`` or ``clk_sample`` cycle as the clear is counted after it.
+``ready`` is not cleared. Status reaches the holding registers within 2 us
+of its event, so a load then shows it.
+
+Releases 1.0 and 1.1 have no clip detection, and bits 135 and 134 read 0
+on them.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -528,6 +545,8 @@ Behaviour at the edges
      - the line number wraps
    * - input buffer or metadata queue full
      - the whole block is dropped and counted, its index is used up
+   * - full-scale sample in a dropped block
+     - the lane's clip bit is set all the same
    * - packer buffer full
      - the whole record is dropped and counted
    * - valid high when a reset ends

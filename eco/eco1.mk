@@ -1,0 +1,101 @@
+# first ECO (release 1.2) on the released database, as FLOW_VARIANT eco1 of the same flow
+# The release's stages are never prerequisites here, since flow.mk would rebuild them in place: make signoff
+# or make gds builds the release first.
+ECO1_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/baq_chip/eco1
+ECO1_LOGS = $(WORK_HOME)/logs/ihp-sg13g2/baq_chip/eco1
+ECO1_REPORTS = $(WORK_HOME)/reports/ihp-sg13g2/baq_chip/eco1
+ECO1_STAMPS = $(STAMP_DIR)/eco1
+ECO1_TREE = $(PROJECT_DIR)/build/eco/tree
+ECO1_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco1
+ECO1_RUN = $(ECO1_ORFS) run ECO_DIR=$(PROJECT_DIR)/eco CORNERS="slow fast typ"
+
+# names of the new registers as synthesis gives them from the patched RTL
+export ECO1_PULSE_NAME = u_lane_%s.u_sample_capture.clip_pulse$$_DFF_PN0_
+export ECO1_STICKY_NAME = u_config_ring.%s_clip$$_DFF_PN0_
+export ECO1_SNAPSHOT_NAME = u_config_ring.sample_snapshot\[%d\]$$_DFFE_PN0P_
+export ECO1_HOLD_NAME = u_config_ring.sample_hold\[%d\]$$_DFFE_PN0P_
+# A leaf's slowest clock pin edge at typical before the new load; the new load and its wire then stay
+# under 135 ps.
+export ECO1_LEAF_SLEW ?= 0.125
+# room left below the latest register arrival of the leaf's clock
+export ECO1_ARRIVAL_MARGIN ?= 0.02
+# half the side of the square round each new cell's first site where fill cells make room for the legaliser
+export ECO1_FILL_WINDOW ?= 30
+
+.PHONY: eco1-synth eco1-layout eco1-gds
+
+# the patched RTL, synthesised as the release was, for signoff's equivalence check
+eco1-synth: $(ECO1_STAMPS)/synth
+$(ECO1_STAMPS)/synth: $(ECO1_TREE)/design.json
+	$(ECO1_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO1_TREE)/rtl/*.sv))" clean_synth
+	$(ECO1_ORFS) VERILOG_FILES="$(sort $(wildcard $(ECO1_TREE)/rtl/*.sv))" synth
+	@mkdir -p $(dir $@) && touch $@
+
+# the new cells on the released database, routed, then the release's finish
+eco1-layout: $(ECO1_STAMPS)/layout
+$(ECO1_STAMPS)/layout: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl clock_leaves.tcl \
+  scan_chains.py) $(PROJECT_DIR)/flow/eco_route.tcl
+	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
+	cp $(RESULTS_DIR)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
+	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/6_0_release.sdc
+	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_extract ECO_IN=6_0_release.odb \
+	  ECO_EXTRACT=6_0_release > $(ECO1_LOGS)/6_0_extract.out 2>&1
+	grep -q ECO_EXTRACT_DONE $(ECO1_LOGS)/6_0_extract.out
+	$(foreach mode,func shift,$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_leaves.tcl RUN_LOG_NAME_STEM=6_0_leaves_$(mode) \
+	  ECO_IN=6_0_release.odb ECO_PARASITICS=6_0_release ECO_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
+	  ECO_LEAVES=$(ECO1_RESULTS)/eco1_leaves_$(mode).txt > $(ECO1_LOGS)/6_0_leaves_$(mode).out 2>&1 \
+	  && grep -q ECO1_LEAVES_DONE $(ECO1_LOGS)/6_0_leaves_$(mode).out || exit 1;)
+	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_status.tcl RUN_LOG_NAME_STEM=6_1_clip_status ECO_IN=6_0_release.odb \
+	  ECO_PARASITICS=6_0_release ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO_OUT=6_1_clip_status \
+	  > $(ECO1_LOGS)/6_1_clip_status.out 2>&1
+	grep -q ECO1_DONE $(ECO1_LOGS)/6_1_clip_status.out
+	grep "^ECO1" $(ECO1_LOGS)/6_1_clip_status.out
+	$(PYTHON) $(PROJECT_DIR)/eco/scan_chains.py --release $(RESULTS_DIR)/scan_chains.json \
+	  --chains $(ECO1_RESULTS)/eco1_chains.txt --out $(ECO1_RESULTS)/scan_chains.json
+	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_scan_hold.tcl RUN_LOG_NAME_STEM=6_2_scan_hold \
+	  ECO_IN=6_1_clip_status.odb ECO_PARASITICS=6_1_clip_status ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc \
+	  ECO_OUT=6_2_scan_hold > $(ECO1_LOGS)/6_2_scan_hold.out 2>&1
+	grep -q ECO1_SCAN_HOLD_DONE $(ECO1_LOGS)/6_2_scan_hold.out
+	grep "^ECO1" $(ECO1_LOGS)/6_2_scan_hold.out
+	cp $(ECO1_RESULTS)/6_2_scan_hold.odb $(ECO1_RESULTS)/5_route.odb
+	cp $(ECO1_RESULTS)/6_0_release.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_ORFS) do-finish
+	@mkdir -p $(dir $@) && touch $@
+
+# the release's GDS steps (flow.mk) on the ECO's database
+eco1-gds: $(ECO1_STAMPS)/gds
+$(ECO1_STAMPS)/gds: $(ECO1_STAMPS)/layout $(PROJECT_DIR)/flow/fill_metal.py $(PROJECT_DIR)/flow/fill_front_end.py
+	$(ECO1_ORFS) do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(ECO1_RESULTS)/6_1_merged.gds \
+	  -rd output=$(ECO1_RESULTS)/6_2_sealed.gds -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) \
+	  > $(ECO1_LOGS)/6_2_sealring.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal \
+	  -rd output_file=$(ECO1_RESULTS)/6_3_top_metal_fill.gds $(ECO1_RESULTS)/6_2_sealed.gds \
+	  > $(ECO1_LOGS)/6_3_top_metal_fill.log 2>&1
+	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill_metal.py -rd input=$(ECO1_RESULTS)/6_3_top_metal_fill.gds \
+	  -rd output=$(ECO1_RESULTS)/6_4_metal_fill.gds > $(ECO1_LOGS)/6_4_metal_fill.log 2>&1
+	$(KIT_KLAYOUT) -r $(PROJECT_DIR)/flow/fill_front_end.py -rd input=$(ECO1_RESULTS)/6_4_metal_fill.gds \
+	  -rd output=$(ECO1_RESULTS)/6_final.gds > $(ECO1_LOGS)/6_5_front_end_fill.log 2>&1
+	@touch $@
+
+# the ECO from a built release, and its sign-off
+ECO1_CONFIG = signoff/baq_chip_eco1.toml
+ECO1_SIGNOFF_LOG = build/signoff_eco1.log
+.PHONY: eco1 eco1-signoff eco1-checks
+
+eco1: eco-tree
+	$(MAKE) eco1-synth eco1-layout eco1-gds
+
+eco1-signoff:
+	$(SIGNOFF) run $(ECO1_CONFIG) --record > $(ECO1_SIGNOFF_LOG) 2>&1; status=$$?; tail -1 $(ECO1_SIGNOFF_LOG); exit $$status
+
+# The project's checks on the ECO's database. They share build/checks with the release's, so make signoff runs
+# them after the release's. The four-state run takes the patch's RTL hunks.
+ECO1_RTL_PATCH = build/eco/rtl.patch
+eco1-checks:
+	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
+	  sys.stdout.write(''.join(p for p in re.split(r'(?m)^(?=diff )', text) if p.startswith('diff -ruN a/rtl/')))" \
+	  > $(ECO1_RTL_PATCH)
+	$(MAKE) -k scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) SCAN_DIR=$(WORK_HOME)/scan_eco1 \
+	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)"

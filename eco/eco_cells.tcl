@@ -1,0 +1,455 @@
+proc eco_summary {label} {
+  puts [format "ECO1 %s setup %.3f hold %.3f setup_violations %d hold_violations %d" $label \
+    [sta::worst_slack -max] [sta::worst_slack -min] \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+}
+
+proc note {text} {
+  puts "ECO1: $text"
+  puts $::report $text
+}
+
+# new cells and nets
+set ::new_cells {}
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  if {$net eq "NULL"} {
+    error "ECO1: net $name exists"
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+
+# a cell at a site, its inputs on existing nets and its output on a new net, which it returns
+proc new_cell {master name site inputs {output_net ""}} {
+  set cell_master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $cell_master $name]
+  if {$inst eq "NULL"} {
+    error "ECO1: instance $name exists"
+  }
+  $inst setLocation {*}$site
+  $inst setPlacementStatus PLACED
+  dict for {pin net} $inputs {
+    [$inst findITerm $pin] connect $net
+  }
+  foreach mterm [$cell_master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      if {$output_net eq ""} {
+        set output_net [new_net ${name}_out]
+      }
+      [$inst findITerm [$mterm getName]] connect $output_net
+    }
+  }
+  lappend ::new_cells $inst
+  return $output_net
+}
+
+# Resets and the scan enable are buffered trees. A new load joins the nearest branch of the reference
+# pin's tree that has room for it within the kit's fanout limit of 8.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc input_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc tree_nets {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set nets {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_buf} [[[$iterm getInst] getMaster] getName]]} {
+        lappend stack [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_branch {reference pin site} {
+  set best ""
+  foreach net [tree_nets [[$reference findITerm $pin] getNet]] {
+    if {[input_count $net] >= 8} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO1: no branch of the net at $reference/$pin with room for a load"
+  }
+  return $best
+}
+
+# registers by their RTL name, the database's escapes removed (a register without a reset has a tie cell
+# named after it)
+set ::plain_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::plain_names [string map {\\ ""} [$inst getName]] $inst
+}
+
+proc register {pattern} {
+  set found [dict filter $::plain_names script {name inst} {
+    expr {[regexp $pattern $name] && [[$inst getMaster] findMTerm CLK] ne "NULL"}
+  }]
+  if {[dict size $found] != 1} {
+    error "ECO1: [dict size $found] instances match $pattern"
+  }
+  return [lindex [dict values $found] 0]
+}
+
+proc q {pattern} {
+  return [[[register $pattern] findITerm Q] getNet]
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc centre_of {patterns} {
+  set x 0
+  set y 0
+  set count 0
+  foreach pattern $patterns {
+    dict for {name inst} [dict filter $::plain_names script {name inst} {regexp $pattern $name}] {
+      lassign [inst_centre $inst] cx cy
+      set x [expr {$x + $cx}]
+      set y [expr {$y + $cy}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "ECO1: nothing matches $patterns"
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+# fill cells
+# The fill cells within ECO1_FILL_WINDOW of a new cell's first site are taken out for the legaliser, and put
+# back under their own names where no new cell or antenna diode lies, so that the frozen placement names
+# only the fill cells that gave way.
+proc clear_fillers {cells} {
+  set window [ord::microns_to_dbu $::env(ECO1_FILL_WINDOW)]
+  set sites [lsort -unique [lmap cell $cells {$cell getLocation}]]
+  set saved {}
+  foreach inst [$::block getInsts] {
+    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach site $sites {
+      if {abs($x - [lindex $site 0]) <= $window && abs($y - [lindex $site 1]) <= $window} {
+        lappend saved [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  return $saved
+}
+
+proc restore_fillers {saved cells} {
+  set rows [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set removed {}
+  foreach filler $saved {
+    lassign $filler name master x y orient
+    set cell_master [[ord::get_db] findMaster $master]
+    set x_max [expr {$x + [$cell_master getWidth]}]
+    set clear 1
+    if {[dict exists $rows $y]} {
+      foreach span [dict get $rows $y] {
+        lassign $span left right
+        if {$x < $right && $left < $x_max} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {!$clear} {
+      lappend removed $name
+      continue
+    }
+    set inst [odb::dbInst_create $::block $cell_master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $removed
+}
+
+# detailed route of the nets without wires, with the router's antenna repair, as the release's ECO routes
+proc route_changed_nets {stem} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+    -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+  if {![design_is_routed]} {
+    error "ECO1: the design has unrouted nets"
+  }
+}
+
+# cells that the snapshot does not hold: the new cells and the router's antenna diodes
+proc added_cells {before} {
+  set cells [lindex $before 0]
+  set added {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  return $added
+}
+
+# clock leaves
+# A new clock sink joins a leaf net chosen by rule: no clock gate above it, at most seven loads before the new
+# one (counted as the ECO adds them), its slowest clock pin edge at typical below ECO1_LEAF_SLEW (the new load and wire then stay under
+# the 135 ps that the release's ECO aims at), and its sinks' arrivals inside the window of their clock's
+# registers in both modes, with ECO1_ARRIVAL_MARGIN to spare at the late end. The nearest such leaf is taken.
+proc read_leaves {file} {
+  set leaves [dict create]
+  set windows [dict create]
+  set channel [open $file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    switch -- [lindex $line 0] {
+      window {
+        dict set windows [lindex $line 1] [lrange $line 2 3]
+      }
+      leaf {
+        dict set leaves [lindex $line 1] [lrange $line 2 end]
+      }
+      default {
+        error "ECO1: line not read in $file: $line"
+      }
+    }
+  }
+  close $channel
+  return [list $leaves $windows]
+}
+
+proc leaf_fits {name figures windows clock} {
+  lassign $figures leaf_clock loads gated earliest latest slew
+  if {$leaf_clock ne $clock || $gated || [input_count [$::block findNet $name]] > 7 || $slew >= $::env(ECO1_LEAF_SLEW)} {
+    return 0
+  }
+  lassign [dict get $windows $clock] window_earliest window_latest
+  expr {$earliest >= $window_earliest && $latest <= $window_latest - $::env(ECO1_ARRIVAL_MARGIN)}
+}
+
+proc choose_leaf {clock site} {
+  lassign $::func_leaves func_leaves func_windows
+  lassign $::shift_leaves shift_leaves shift_windows
+  set best ""
+  dict for {name figures} $func_leaves {
+    if {![leaf_fits $name $figures $func_windows $clock] || ![dict exists $shift_leaves $name]
+        || ![leaf_fits $name [dict get $shift_leaves $name] $shift_windows clk_core]} {
+      continue
+    }
+    set net [$::block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $name
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO1: no clock leaf of $clock fits the rule"
+  }
+  note [format "clock leaf %s for a sink at %.1f %.1f um, %.1f um away: func %s, shift %s" $best \
+    [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]] [ord::dbu_to_microns $best_distance] \
+    [dict get $func_leaves $best] [dict get $shift_leaves $best]]
+  return [$::block findNet $best]
+}
+
+# scan chains
+# Each scan flop's predecessor is found through its scan data input, past buffers and delay cells.
+proc scan_predecessor {flop} {
+  set net [[$flop findITerm SCD] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] findMTerm SCD] ne "NULL"} {
+      return $driver
+    }
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc is_first_stage {flop} {
+  regexp {\.stage1(\\\[\d+\\\])?\$} [$flop getName]
+}
+
+proc trace_chains {} {
+  set ::scan_next [dict create]
+  set heads {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+      continue
+    }
+    set previous [scan_predecessor $inst]
+    if {$previous eq ""} {
+      lappend heads $inst
+    } else {
+      dict set ::scan_next $previous $inst
+    }
+  }
+  set ::chains {}
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $::scan_next [lindex $chain end]]} {
+      lappend chain [dict get $::scan_next [lindex $chain end]]
+    }
+    lappend ::chains $chain
+  }
+  note "scan: [llength $::chains] chains of [lmap chain $::chains {llength $chain}] flops"
+}
+
+# nearest flop of a chain after which a new flop may go: no synchroniser's first stage, no chain's last
+proc nearest_in_chain {chain flop} {
+  lassign [inst_centre $flop] fx fy
+  set best ""
+  foreach candidate [lrange $chain 0 end-1] {
+    if {[is_first_stage $candidate]} {
+      continue
+    }
+    lassign [inst_centre $candidate] x y
+    set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  list $best $best_distance
+}
+
+# every count of new flops for each chain that keeps the chains within one flop of each other, with the new
+# flops counted
+proc chain_shares {flops} {
+  set lengths [lmap chain $::chains {llength $chain}]
+  set total [expr {[tcl::mathop::+ {*}$lengths] + $flops}]
+  set count [llength $lengths]
+  set floor [expr {$total / $count}]
+  set ceiling [expr {($total + $count - 1) / $count}]
+  set shares {{}}
+  foreach length $lengths {
+    set longer {}
+    foreach share $shares {
+      for {set taken [expr {max(0, $floor - $length)}]} {$taken <= $ceiling - $length} {incr taken} {
+        lappend longer [linsert $share end $taken]
+      }
+    }
+    set shares $longer
+  }
+  lmap share $shares {if {[tcl::mathop::+ {*}$share] == $flops} {set share} else continue}
+}
+
+# The new flops go into the chains by the assignment that keeps the chains balanced and has the least scan
+# wire, each after the nearest flop of its chain that may precede it, so that the flop's old successor now
+# follows the new one.
+proc stitch {flops} {
+  set nearest {}
+  foreach flop $flops {
+    lappend nearest [lmap chain $::chains {nearest_in_chain $chain $flop}]
+  }
+  set best ""
+  foreach share [chain_shares [llength $flops]] {
+    set assignments {{}}
+    foreach flop $flops {
+      set longer {}
+      foreach assignment $assignments {
+        for {set index 0} {$index < [llength $share]} {incr index} {
+          if {[llength [lsearch -all -exact $assignment $index]] < [lindex $share $index]} {
+            lappend longer [linsert $assignment end $index]
+          }
+        }
+      }
+      set assignments $longer
+    }
+    foreach assignment $assignments {
+      set wire 0
+      foreach choices $nearest index $assignment {
+        incr wire [lindex $choices $index 1]
+      }
+      if {$best eq "" || $wire < $best_wire} {
+        set best $assignment
+        set best_wire $wire
+      }
+    }
+  }
+  foreach flop $flops choices $nearest index $best {
+    lassign [lindex $choices $index] after distance
+    set chain [lindex $::chains $index]
+    set position [lsearch -exact $chain $after]
+    set next [lindex $chain [expr {$position + 1}]]
+    set pin [$next findITerm SCD]
+    set net [$pin getNet]
+    $pin disconnect
+    [$flop findITerm SCD] connect $net
+    $pin connect [[$flop findITerm Q] getNet]
+    lset ::chains $index [linsert $chain [expr {$position + 1}] $flop]
+    note [format "scan: %s into chain %d after %s, before %s, %.1f um from it" [$flop getName] $index \
+      [$after getName] [$next getName] [ord::dbu_to_microns $distance]]
+  }
+  note "scan: chains of [lmap chain $::chains {llength $chain}] flops"
+}
+
+# a scan flop of the reference's kind, on branches of the reference's reset and scan enable near its site and
+# on a clock leaf chosen by rule
+proc new_flop {name reference clock site d} {
+  set master [[$reference getMaster] getName]
+  set q [new_net [regsub {\$_.*$} $name ""]]
+  set inputs [dict create D $d RESET_B [nearest_branch $reference RESET_B $site] \
+    SCE [nearest_branch $reference SCE $site] CLK [choose_leaf $clock $site]]
+  new_cell $master $name $site $inputs $q
+  return [$::block findInst $name]
+}
