@@ -43,9 +43,10 @@ Checks
      - ``tests/cases/check_fourstate_bad.patch`` removes the reset of
        ``active`` in ``output_port``, applied to a copy under
        ``build/checks``.
-     - PASS on the RTL with 4 trellis states (run r13): 0 unknown samples
-       in 24,000 strobes, sweep done at 4,487 ns. The bad copy fails with
-       ``out_valid`` at X from 277.9 ns.
+     - PASS in run r18: 0 unknown samples in 24,000 strobes. On the
+       frozen RTL the sweep is done at 4,487 ns, and the bad copy fails
+       with ``out_valid`` at X from 277.9 ns (both run again on the RTL
+       of run r18's commit).
    * - ``clock-tree``
      - ``clk_core`` insertion delay at most 3.5 ns from its pad and skew at
        most 0.6 ns, at the slow corner, in ``func`` and in ``shift``.
@@ -66,7 +67,7 @@ Checks
        0.597 ns) once the ECO centred the sample tap; r13 failed with
        0.763 ns in ``shift`` and r11 with 0.746 ns. Run r06 passed
        (3.228 ns, 0.491 and 0.561 ns).
-       ``3_place.odb`` fails with 1,643 register clock pins on
+       Run r18's ``3_place.odb`` fails with 1,643 register clock pins on
        ``clk_core_in``. Earlier figures of this check (run r05: 2.214 ns,
        0.754 ns) were low: it estimated parasitics before propagating the
        clocks, so clock nets had none, and counted from the clock port, not
@@ -89,14 +90,14 @@ Checks
      - 53% standard-cell utilization at the floorplan, or at most that in
        the outline frozen with the RTL; no net of up to 32 pins straight
        across a macro with a detour over 100 um (goal), at most 136
-       (the closing run's count, held so that it cannot grow).
+       (the count of run r09, held so that it cannot grow).
      - ``flow/check_floorplan.py`` in ``make check-floorplan``, which also
-       holds the macros, halos and pins to the plan, on the placed database.
+       holds the macros, halos and pins to the floorplan, on the placed database.
      - ``tests/cases/floorplan_bad_layout.json`` in
        ``make check-floorplan-bad`` (137 crossing nets among its faults).
-     - PASS on the placed database of runs r11 and r13 (one database), and
-       of run r18: utilization 49.4% in the frozen outline, 136 crossing
-       nets; the goal of none is open.
+     - PASS on the placed database of run r18: utilization 49.4% in the
+       frozen outline, 136 crossing nets, as in runs r09 to r11 and r13.
+       The goal of none is open.
    * - ``virus-power``
      - The virus's netlist power exceeds the sustained workload's.
      - Verilator runs of ``+test=workload`` and ``+test=virus`` on one gate
@@ -118,13 +119,10 @@ Checks
        ``ir_drop_pct`` figure stands for both nets when the report has no
        per-net items.
      - ``tests/cases/check_ir_margin_bad_report.json``, with 1.7% on VSS.
-     - PASS on run r11's report: 0.836% at 1.25 times the virus power
-       (signoff: 0.669% on VDD at 132.6 mW). PASS on run r13's release report: 0.836% on VDD and 0.783% on VSS at
-       1.25 times the virus power (signoff: 0.669% and 0.627% at 132.6 mW).
-       PASS on run r16's release report: 0.837% worst at 1.25 times the
-       virus power (signoff: 0.669% and 0.627% at 132.7 mW). PASS on run
-       r18's full report: 0.836% worst (signoff: 0.669% and 0.627% at
-       132.6 mW).
+     - PASS on run r18's full report: 0.836% on VDD at 1.25 times the
+       virus power (signoff: 0.669% on VDD and 0.627% on VSS at
+       132.6 mW). Runs r11, r13 and r16 gave 0.836%, 0.836% (0.783% on
+       VSS) and 0.837%.
    * - ``signal-layers``
      - Signal wires on Metal1 to Metal5. It stands in for signoff's
        ``routing:top_layer`` item, which counts the chip's own ports, pins
@@ -135,8 +133,8 @@ Checks
        105 um inside the die edge, fails. Supply pins are left out.
      - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
        and a pin away from the bond pads.
-     - PASS on run r18's DEF (and r16's): no signal wire above Metal5, 62 port pins,
-       all at bond pads.
+     - PASS on run r18's DEF, as on r16's: no signal wire above Metal5,
+       62 port pins, all at bond pads.
 
 Running the checks
 ------------------

@@ -6,14 +6,14 @@ OpenROAD-flow-scripts. The die is square, with a ring of 84 pads, and the
 core holds the nine SRAMs along its edges and the standard cells between
 them. The floorplan is derived from the synthesized netlist by
 ``flow/floorplan.py`` and applied by the pad ring, macro and power grid
-scripts in ``flow/``. The figures below come from the current synthesis at
-the slow corner and are recomputed from every new netlist until RTL freeze,
-when the core is fixed.
+scripts in ``flow/``. The core outline was derived from the netlist of the
+frozen RTL (runs r03 and r04) and has been kept since. Figures of the
+present design are those of run r18 unless another run is named.
 
 Die and core
 ------------
 
-The core is sized so that the standard cells fill 53% of the free core
+The core was sized so that the standard cells fill 53% of the free core
 area at the floorplan. The free area is the area of the placement rows that
 remain once the macros and their 40 um halos are cut out, and the cell area
 is the one that the floorplan stage sees: the synthesized cells without the
@@ -23,7 +23,7 @@ the netlist, the kit's Liberty and the macro LEFs, places the macros for
 each candidate core side, and bisects for the side. It then rounds the core
 up to whole sites (0.48 um) and rows (3.78 um).
 
-.. list-table:: Derivation of the core (synthesis of the frozen RTL, 4 trellis states)
+.. list-table:: Derivation of the core (synthesis of the frozen RTL, 4 trellis states, first macro arrangement, runs r03 and r04)
    :header-rows: 1
 
    * - Quantity
@@ -31,7 +31,7 @@ up to whole sites (0.48 um) and rows (3.78 um).
    * - Logic cells after synthesis, without buffers and ties
      - 52,250 cells, 788,654 um²
    * - Tied pins, one tie cell of 7.26 um² each
-     - 8,575 cells, 62,256 um²
+     - 8,578 cells, 62,256 um²
    * - Scan flops in place of the plain flops (added at the floorplan)
      - 112,319 um² more
    * - Cell area at the floorplan, A
@@ -47,7 +47,7 @@ up to whole sites (0.48 um) and rows (3.78 um).
    * - Utilization of the free area at the floorplan
      - 52.6%
 
-The synthesized netlist also holds 53,961 buffers that the area-oriented
+The netlist of run r03 also held 53,961 buffers that the area-oriented
 ABC script adds (106,217 cells in all). They are removed at the floorplan
 and do not count.
 
@@ -69,17 +69,43 @@ and 30 um for the core's power ring and the pad connections:
    1{,}757.70 + 2 (140 + 180 + 30) = 2{,}457.70 \text{ um}
 
 The die is therefore set by the core, at 2,460 um on the 5 um pad grid,
-and the core lies at (352.32, 351.54) to (2,107.20, 2,109.24).
-The macros alone would fit a core of 1,466 um, set by the north row (two
-702.83 um memories and a 60 um gap).
+and the core lies at (352.32, 351.54) to (2,107.20, 2,109.24). In that
+first arrangement the macros alone would have fit a core of 1,466 um, set
+by the north row (two 702.83 um memories and a 60 um gap).
 
 This outline was frozen with the RTL and is kept by ``floorplan.py``
 (``FROZEN_CORE``, ``FROZEN_DIE``), which stops if a netlist no longer fits
-it. The second macro plan below takes fewer rows for halos (the south row
-and the stacked pairs stand one halo apart), and synthesis now keeps the
-RTL names of register arrays, which gave 0.9% less cell area, so the same
-core holds the cells at 49.4% utilization (954,776 um² of cells); 53%
-would need a core of 1,719.36 x 1,719.90 um.
+it. Two changes of run r08 left room in it. The present macro arrangement
+(below) takes about 102,000 um² fewer rows for halos, since the south row
+and the stacked pairs stand one halo apart, and synthesis keeps the RTL
+names of register arrays, which gave 0.9% less cell area at the
+floorplan. The same core therefore holds the cells at 49.4%.
+
+.. list-table:: Utilization in the frozen outline (run r18)
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Logic cells after synthesis, without buffers and ties
+     - 51,939 cells, 780,202 um²
+   * - Tied pins
+     - 8,578 cells, 62,256 um²
+   * - Scan flops in place of the plain flops
+     - 112,319 um² more
+   * - Cell area at the floorplan
+     - 954,776 um²
+   * - Rows taken by the macros and their halos
+     - 1,151,482 um²
+   * - Free area
+     - 1,933,071 um²
+   * - Utilization of the free area at the floorplan
+     - 49.4%
+   * - Core for 53%, derived with the same macros
+     - 1,719.36 x 1,719.90 um
+
+A core for 53% would give a die of 2,425 um, set by the pad ring. The
+macros alone now need a core of 1,643 um, set by the south row (the H input
+buffer, the H gain memory and the packer buffer with their halos).
 
 Pad ring
 --------
@@ -157,7 +183,7 @@ between macro and edge.
      - north
      - R0
      - One row flush with both northern corners, pins facing the V trellis
-       band below. The gap between them (344 um, at least 60) lets the
+       band below. The gap between them (349 um, at least 60) lets the
        V pad nets through, since a memory row cannot be crossed from north
        to south below Metal5.
    * - ``u_lane_h.u_tcq_i.u_survivor_ram.u_macro``
@@ -196,14 +222,14 @@ between macro and edge.
 
 Each stacked pair stands back to back, so that no rows lie between its
 memories and each memory's logic sits on its pin side. With a shared pin
-channel instead (the first plan), the trellis of a lane filled the rows
+channel instead (the first arrangement), the trellis of a lane filled the rows
 behind each memory, which the placer takes for near, and 266 nets crossed
-the west pair against 117 now (run r08). The vertical budget of the east
-side fixes the bands: from the north edge down it holds the north row, the
+the west pair, against 117 back to back (run r08, and the same in run
+r18). The vertical budget of the east side fixes the bands: from the north edge down it holds the north row, the
 V trellis band, the east pair, the band above the packer buffer and the
 packer buffer, with two halos between each. The spare height goes 60% to
 the trellis band, which the V trellis and the H i trellis share, and 40% to
-the band above the packer buffer (524 and 349 um at the current size).
+the band above the packer buffer (524 and 349 um in the frozen outline).
 
 No signal layer crosses an SRAM from north to south: the memories obstruct
 Metal1 to Metal3, Metal5 runs east and west, and the narrow Metal4 gaps
@@ -214,10 +240,132 @@ sets the capacity of Metal2 to Metal4 over each macro to zero, except a
 pads is free on Metal2 to Metal5 (the core ring is on TopMetal1 and
 TopMetal2), and pad nets that face a macro run in it.
 
+Nets across the macros
+~~~~~~~~~~~~~~~~~~~~~~
+
 The floorplan check counts, on the placed database, the nets of at most 32
 pins that have pins on both sides of a macro, straight across it, and whose
-way round the macro's nearer open end is more than 100 um longer. Wider
-nets (clocks, ``scan_en``, reset) are split by the tree and the repair.
+way round the macro's nearer open end is more than 100 um longer. A macro
+end on the core edge counts as closed. Wider nets are split by the tree and
+the repair and are left out: in run r18 these are ``clk_core_in``,
+``sample_clock``, ``clk_ring_in``, ``scan_en_in`` and the outputs of the H
+lane's three clock gates. The count was 136 when the present arrangement
+was chosen (run r08) and is the same in run r18. The check fails above it.
+The figures per net below were read after the run from the databases of a
+rebuild of the same commit, whose detailed route gave run r18's database
+hash.
+
+.. list-table:: Crossing nets of run r18, by macro and kind
+   :header-rows: 1
+   :widths: 16 40 8 12 24
+
+   * - Macro
+     - Kind
+     - Nets
+     - Detour (um)
+     - Why it stays
+   * - west pair
+     - block parameters that the H gain stage registers south of the pair
+       for both H components, read by the H i trellis north of it:
+       ``block_level16`` (53 bits, and 13 copies behind buffers of the
+       placement's repair), the component's ``sample`` (3 bits, 15 copies
+       behind buffers or inverters), ``stage_first``, ``memory_write``,
+       ``scalar_rank``, ``scalar_shift``, ``trellis_level16``,
+       ``trellis_code_table``, two clock gate enables and one reset
+     - 108
+     - 114 to 1,021
+     - one register feeds both components, which face their own memories
+       on either side of the pair
+   * - west pair
+     - H sample data: ``pad_i[2]``, ``sample_i[6:3]`` and the repair copy
+       of ``sample_i[7]`` (``net15522``)
+     - 6
+     - 1,148 to 1,236
+     - the pads lie beside and above the pair, the input buffer below it
+   * - west pair
+     - scan chain links: ``u_lane_h.u_tcq_q.memory_read_data[2]`` into a
+       scan data input north of the pair, and the head ``scan_in_0``
+     - 2
+     - 777 and 1,293
+     - the functional loads lie on one side, only the chain crosses
+   * - west pair, H input buffer
+     - ``test_mode_in`` from its pad to the scan output multiplexers
+     - 1
+     - 790
+     - a constant in functional mode
+   * - east pair
+     - output port: the data inputs of ``out_data[15:8]`` and
+       ``out_valid`` and their reset (repair copies), and one scan link
+       from ``out_data[8]``
+     - 11
+     - 607 to 789
+     - the output registers sit by their pads beside and above the pair,
+       the packer below it
+   * - V q survivor
+     - V q pad nets ``u_lane_v.in_q[5:0]`` into the capture registers
+     - 6
+     - 161 to 1,011
+     - the inherited pinout puts the pads above the memory
+   * - packer buffer, H gain memory
+     - ``ring_alert`` and ``ring_shift`` pad nets
+     - 2
+     - 147 and 136
+     - the pads lie below the south row
+
+The longest detours that the check counts, 1.15 to 1.29 mm, are the H
+sample data and the scan link from
+``u_lane_h.u_tcq_q.memory_read_data[2]``, all within 130 um of the pair's
+west end. The H i samples enter at the ``h_i`` pads on the west edge
+(y = 1,150 to 1,790 um, beside the upper memory and above it) and pass
+through the ``pad_i`` and ``sample_i`` registers to the ``write_i``
+registers, which drive the write port of the H input buffer in the south
+row. The placer sets the first two stages by the pads and the last by the
+buffer's pins, straight below, since its wirelength model does not see the
+pair between them: ``sample_i[3]`` runs from (434, 1,477) to (437, 690) um.
+The placement's repair buffered ``sample_i[7]`` beside its driver, north of
+the pair, so the crossing moved to the buffer's output (``net15522``). The
+read data register of the H q survivor memory and its functional loads lie
+south of the pair, and only its scan link runs north to the next register
+of the chain.
+
+The check takes the way round by the east end, at x = 1,055 um, since the
+west end lies on the core edge. The router took these nets round the west
+end instead, through the free strip between the core and the pads, and
+added 0.1 to 0.2 mm to them:
+
+.. list-table:: Routed length of the longest crossings (run r18, detailed route)
+   :header-rows: 1
+
+   * - Net
+     - Half-perimeter of the pins (um)
+     - Routed (um)
+     - Detour counted by the check (um)
+   * - ``u_lane_h.u_tcq_q.memory_read_data[2]``
+     - 547
+     - 652
+     - 1,293
+   * - ``u_lane_h.u_sample_capture.sample_i[3]``
+     - 821
+     - 959
+     - 1,236
+   * - ``u_lane_h.u_sample_capture.sample_i[5]``
+     - 1,064
+     - 1,284
+     - 1,207
+   * - ``net15522`` (``sample_i[7]`` behind a buffer)
+     - 1,016
+     - 1,239
+     - 1,185
+
+The block parameters cross near the middle of the pair and are routed
+round its east end (``block_level16[39]`` reaches x = 1,074 um).
+
+The next floorplan would stitch the scan chains so that no link crosses a
+macro, which takes out three nets, and would keep the H lane's capture
+registers in the rows south of the west pair, by the input buffer. Its
+check would measure the way round a macro on the core edge through the
+strip as well, so that the count follows the router. The block parameters
+stay as long as the frozen RTL registers them once for both components.
 
 Power grid
 ----------
@@ -267,17 +415,18 @@ the grid carries a second pair of straps a quarter pitch from each regular
 pair there. TopMetal2 gets them across the band between the top of the
 west and east stacks and the bottom of the north row, and TopMetal1 from
 the west edge to halfway between the west and east stacks. Both regions
-are found from the placed macros. After placement, the arrays lay inside
-them: the V add-compare-select cells between y = 1,720 and 1,901 um, in a
-band from 1,668 to 1,965 um, and the H add-compare-select and branch
-metric cells west of x = 1,161 um, against a limit of 1,369 um (tenth to
-ninetieth percentile of their positions).
+are found from the placed macros. After placement in run r18 the arrays
+lay inside them: the V add-compare-select registers between y = 1,593 and
+1,892 um, in a band from 1,369 to 1,972 um, and the H add-compare-select
+and branch metric registers west of x = 1,094 um, against a limit of
+1,371 um (tenth to ninetieth percentile of their positions).
 
 Drop at the virus power
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Signoff's power check on ``test=virus`` (run r10, typical corner; 132.6 mW in all in runs r11, r13 and r18) puts
-74.9 mW on the core's VDD net, 62.4 mA at 1.2 V. The six VDD pads share it
+Signoff's power check on ``test=virus`` at the typical corner put 74.9 mW
+on the core's VDD net in run r10 (62.4 mA at 1.2 V), of 132.6 mW in all
+in runs r11, r13 and r18. The six VDD pads share it
 at about 10.4 mA each, and the largest current in any segment of the grid
 is 14.3 mA, at a pad's connection to the ring. Inside the core, the current
 spreads over 23 regular TopMetal1 straps per net (2.7 mA each on average)
@@ -285,7 +434,7 @@ and through their via stacks down to the Metal1 rails of the 465 rows, so a
 via stack carries a few microamperes. The budget from pad to rail is 1.6% of
 1.2 V, 19.2 mV, at the virus power, and 24 mV at 1.25 times it.
 
-.. list-table:: Static drop, runs r13 and r18 (signoff's solution; the same figures to 0.01 mV; 1.25 times by linear scaling)
+.. list-table:: Static drop, runs r13 and r18 (signoff's solution, the same figures to 0.01 mV, 1.25 times by linear scaling)
    :header-rows: 1
 
    * - Region
@@ -320,9 +469,9 @@ via stack carries a few microamperes. The budget from pad to rail is 1.6% of
 The worst VDD node lies at (1,633, 1,384) um and the worst VSS node at
 (1,641, 1,342) um, beside the northwest corner of the V input buffer: the
 middle of the die, where the current of the trellis band and of the packer
-meets, farthest from the pads on every edge. Signoff names the nearest
-instance to the VDD node, a sixth-level buffer of the core tree
-(``clkbuf_6_59__f_clk_core_in_regs`` at (1,641, 1,384) um); it is a single
+meets, farthest from the pads on every edge. Signoff's report of run r13
+names the nearest instance to the VDD node, a sixth-level buffer of the core tree
+(``clkbuf_6_59__f_clk_core_in_regs`` at (1,641, 1,384) um). It is a single
 buffer, not a cluster, and the densest cluster of clock buffers reads
 0.6 mV less. Neither node sits at a strap's end (the doubled TopMetal1
 straps end at x = 1,371 um). The drop is 42% of the budget, so the grid
@@ -359,29 +508,32 @@ multiplexer. The tree step and its hooks (``flow/hooks/pre_cts.tcl``,
    (the recorder window, see the output window check).
 3. The trunk: the nets of the first buffer levels from the ``clk_core``
    pad that carry only buffers get a double-width, double-spacing rule
-   (``clock_trunk``); 19 nets, 8,767 um of half-perimeter.
+   (``clock_trunk``), 19 nets with 8,730 um of half-perimeter in run r18.
 4. Fanout: loads past 8 on a tree buffer's net move, 8 at a time, onto a
-   buffer of the same type (24 buffers).
+   buffer of the same type (32 buffers in run r18).
 5. Shift balance at the clock multiplexers: in ``shift`` each multiplexer
    passes ``clk_core`` to the sample or ring registers, and the tree
    builder had hung its test input on a leaf, 0.5 ns late. The test input
    moves to an earlier net of the same branch, through a buffer, and delay
    cells bring it to the arrival at which the other clock's registers land
    in the middle of the ``clk_core`` window. The sample tree is deeper than
-   the core tree (its registers come 2.24 ns after the multiplexer input),
-   so the sample multiplexer's input is taken at the pad itself and still
-   arrives late; the ``clk_core`` window then ends at the latest
-   shift-mode sample register instead of the latest core register.
+   the core tree (its registers come 1.87 ns after the multiplexer input in
+   run r18, 2.24 ns in run r06), so the sample multiplexer's input is taken
+   at the root of the core tree without delay cells (``net17851``, ahead of
+   ``clkbuf_0_clk_core_in``, in run r18), and the ``clk_core`` window then ends
+   at the latest shift-mode register of the other clocks instead of the
+   latest core register (3.497 ns in run r18, a window of 3.147 to
+   3.497 ns with 68 delay cells, as in runs r09 and r11).
 6. Branch balance: tree nodes whose registers all arrive before the window
    get delay cells at their input, parents first, within a window of
    0.35 ns for ``clk_core`` and 0.3 ns for ``clk_sample``.
 7. Setup and hold repair at both corners with the functional SDC, then
    legalisation.
 
-The project's clock check (``make clock-tree``) gave, on the tree database
-with placement estimates: insertion 3.412 ns and skew 0.474 ns in
-``func``, insertion 3.412 ns and skew 0.511 ns in ``shift``. The figures on
-the routed database are in the run table.
+The project's clock check (``make clock-tree``) gave, on run r06's tree
+database with placement estimates, insertion 3.412 ns and skew 0.474 ns in
+``func`` and 3.412 ns and 0.511 ns in ``shift``. It was not run on a later
+tree database. The figures on the routed database are in the run table.
 
 Scan shift mode
 ---------------
@@ -399,20 +551,20 @@ checks carry no condition, so ``constraints/func.sdc`` bounds the paths to
 ``SCD`` by the shift period instead of the functional one (its comment
 gives the reason and the proof).
 
-.. list-table:: Repair after the tree (placement estimates, run r06)
+.. list-table:: Repair after the tree (placement estimates, run r18)
    :header-rows: 1
 
    * - Session
      - Before
      - After
-   * - ``shift``, hold (315 delay cells at scan inputs, then repair)
-     - -2.746 ns, 227 endpoints
-     - +0.069 ns
+   * - ``shift``, hold (194 delay cells at scan inputs, then repair)
+     - -2.626 ns, 171 endpoints (-1.304 ns, 110, after the delay cells)
+     - +0.073 ns
    * - ``func``, setup and hold
-     - +0.012 ns setup, +0.099 ns hold
-     - unchanged
+     - +0.092 ns setup, +0.093 ns hold
+     - +0.077 ns setup, +0.101 ns hold
    * - ``shift``, report only
-     - +0.069 ns hold, setup met
+     - +0.073 ns hold, +1.556 ns setup
      -
 
 Placement
@@ -420,8 +572,11 @@ Placement
 
 Global and detailed placement run at a target density of 0.72, timing- and
 routability-driven, with both corners loaded. The table gives the state of
-the placed chip at the slow corner with ideal clocks and placement
-parasitics, before any setup or hold repair.
+run r18's placed chip at the slow corner with ideal clocks and placement
+parasitics, before any setup or hold repair, as ``make report-place``
+reports it. The report was made after the run, on the placed database of a
+rebuild of the same commit whose detailed route gave run r18's database
+hash.
 
 .. list-table::
    :header-rows: 1
@@ -431,17 +586,15 @@ parasitics, before any setup or hold repair.
    * - Utilization of the core (cells and macros), after placement
      - 58%
    * - Setup WNS, ``clk_core``
-     - +0.50 ns (H branch metric into the H add-compare-select array)
+     - +1.00 ns (V gain memory read data into ``u_range_gain.stored``)
    * - Setup WNS, ``clk_sample``
-     - +1.40 ns (``h_valid`` into its capture register)
+     - +1.72 ns (``h_valid`` into its capture register)
    * - Setup WNS, ``clk_ring``
-     - +15.6 ns
+     - +15.75 ns
    * - Setup WNS and TNS, ``clk_out``
-     - -4.73 ns and -77.5 ns over the 17 recorder outputs
-   * - Hold WNS before repair, slow and fast
-     - -0.62 ns and -0.26 ns, at SRAM data and address pins
+     - -5.26 ns and -81.3 ns over the recorder outputs
    * - Global route overflow, with the route-time layer adjustments
-     - 0 on every layer, 16.6% of the capacity used
+     - 0 on every layer, 12.6% of the capacity used (Metal2 34.0%)
    * - ``check_power_grid``, VDD and VSS
      - every shape connected
 
@@ -449,8 +602,19 @@ The ``clk_out`` figure is the output pad's delay into the 10 pF board load.
 With ideal clocks it counts on the data side only, while the recorder sees
 it on the clock side as well, because ``clk_out`` leaves through the same
 pad cell. Those paths are judged once the ``clk_sample`` tree and the
-forwarding path are built. The SRAM hold misses are the ones expected at
-the slow corner and are repaired after the clock tree.
+forwarding path are built. Hold before repair was last reported in run r02
+(-0.62 ns at slow and -0.26 ns at fast, at SRAM data and address pins), and
+is repaired after the clock tree at both corners.
+
+.. image:: images/baq_chip_placed.png
+   :alt: placed chip of run r18
+
+The picture shows run r18's placed chip with the TopMetal grid and the
+Metal5 stripes over the SRAMs (cells in grey). It is drawn by
+``flow/layout_image.py`` from ``3_place.odb`` with the layers of ``make
+images``, 900 pixels wide. The logic gathers in the band under the north
+row, where the V trellis and the H i trellis face their memories, and south
+of the west pair, where the H q trellis and the H gain stage face theirs.
 
 Routing, ECO and GDS
 --------------------
@@ -458,7 +622,7 @@ Routing, ECO and GDS
 Global route runs on Metal2 to Metal5 with layer adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 above (``flow/hooks/pre_global_route.tcl``).
 Before it, an antenna diode goes beside each SRAM input and each gate that
-an SRAM output drives (470 in run r06), since the SRAMs' abstracts carry
+an SRAM output drives (470 in runs r06 and r18), since the SRAMs' abstracts carry
 no antenna values. After it, the stock repair and antenna repair with a
 ratio margin of 30 run. Detailed routing follows with fill cells only (no
 decap, which breaks M1.b).
@@ -570,7 +734,7 @@ keeps 1.0 um from drawn Metal1, 0.6 um from Metal2 and Metal3 and 1.5 um
 from Metal4 and Metal5 (Metal2 cannot keep more and still reach 35%). The
 rule values are those of the kit's layout rules (SG13G2 Open Source Layout
 Rules, sections 5.16 to 5.18). ``flow/fill_front_end.py`` fills Activ and
-GatPoly (42.3% and 19.8%). The signed-off parasitics come from the routed
+GatPoly (41.8% and 19.5% in run r18, 42.3% and 19.8% in run r06). The signed-off parasitics come from the routed
 database, without the fill.
 
 Flow
@@ -621,7 +785,7 @@ when a value changes.
      - the scan shift simulation on the placed and on the final netlist
 
 ``flow/check_floorplan.py`` holds the placed design and the flow's settings
-to this plan. It fails when the utilization at the floorplan is more than
+to this floorplan. It fails when the utilization at the floorplan is more than
 one point off 53% (the derivation reproduces the row area and the tie
 cells exactly, so the point covers buffers that the floorplan keeps and a
 netlist that changed since), when a macro is not on its planned edge, has
