@@ -766,9 +766,11 @@ bound c - d to the window -0.5 to 4.0 ns.
 
 ``make output-window`` measures c - d on the final database at the slow,
 typical and fast corners, for the worst bit on each side, and requires
-0.5 ns of margin to each end of the window. On run r13's final database
-c - d lies between 0.462 ns (fast corner) and 2.289 ns (slow corner), 0.962
-and 1.711 ns inside the window (run r11: 0.511 to 2.295 ns).
+0.5 ns of margin to each end of the window. On run r19's final database
+c - d lies between 0.511 ns (fast corner) and 2.289 ns (slow corner), 1.011
+and 1.711 ns inside the window (run r13: 0.462 to 2.289 ns). The timing
+models give the window on signoff's parasitics and cell Liberty (Hand-off
+views, Timing models).
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -960,7 +962,7 @@ outputs pass through a multiplexer ahead of their ``out_data`` pads.
    * - Chain
      - Scan input
      - Scan output
-     - Flops (run r13)
+     - Flops (run r19)
    * - 0
      - ``h_i[0]``
      - ``out_data[0]``
@@ -1041,9 +1043,16 @@ Hand-off views
 database of the flow (``build/flow`` unless ``HANDOFF_FLOW`` names another)
 and from signoff's output for that database (``build/signoff/baq_chip``).
 It ends with a ``MANIFEST`` of the SHA-256 sums of the files. ``make
-handoff-check`` reads each view with the tool that uses it, and ``make
+handoff-check`` reads each view with the tool that uses it, times the
+netlist in both modes against signoff's figures of the same database, and
+computes the recorder's window from the timing models. ``make
 handoff-check-bad`` spoils each view in a copy and passes only when all
-seven items of the check fail on it.
+nine items of the check fail on it.
+
+The cell Liberty of each corner is the flow platform's copy, which the flow
+and signoff read. The kit's own copy in ``libs.ref`` is a later revision
+whose flop and gate tables differ, and on this chip it moves the worst
+slack by up to 40 ps. The pad and SRAM Liberty are the kit's.
 
 .. list-table::
    :header-rows: 1
@@ -1058,40 +1067,45 @@ seven items of the check fail on it.
      - copy of the sealed and filled ``6_final.gds``
      - ``gds``: KLayout reads it, and its one top cell ``baq_chip``
        covers the 2,460 um die
-   * - netlists
-     - ``netlist/baq_chip.v``, and ``netlist/baq_chip_pg.v`` with supply
-       connections
+   * - netlist
+     - ``netlist/baq_chip.v``
      - ``write_verilog`` from the final database, cells without signal
        pins left out
-     - ``timing`` and ``shift``: ``baq_chip.v`` links in OpenSTA with the
-       kit's Liberty
+     - ``timing``, ``shift`` and ``activity`` link it in OpenROAD
+   * - power-aware netlist
+     - ``netlist/baq_chip_pg.v``
+     - ``write_verilog -include_pwr_gnd``, fill and I/O fillers left out
+     - ``pg-netlist``: OpenROAD links it on the kit's LEF, each cell's
+       count equals the database's, and no supply pin is open
    * - abstract
      - ``lef/baq_chip.lef``
      - ``write_abstract_lef -bloat_occupied_layers``
      - ``lef``: OpenROAD reads it on the kit's technology LEF, and the
        macro is 2,460 um square
    * - timing models
-     - ``lib/baq_chip_slow.lib``, ``lib/baq_chip_typical.lib``,
-       ``lib/baq_chip_fast.lib``
+     - ``lib/baq_chip_<corner>.lib`` (late) and
+       ``lib/baq_chip_<corner>_early.lib`` (early) for slow, typical and
+       fast
      - ``write_timing_model`` in one session per corner, with the
-       functional SDC, signoff's SPEF of the corner, propagated clocks and
-       the kit's cell, pad and SRAM Liberty
-     - ``liberty``: OpenSTA reads all three, each holds cell
-       ``baq_chip``, and the ``clk_sample`` to ``out_data[0]`` delay falls
-       from slow to typical to fast
+       functional SDC, signoff's SPEF of the corner and propagated clocks,
+       then output arcs, pad capacitances and supply pins from the same
+       session (Timing models)
+     - ``liberty``: OpenSTA reads all six, each holds cell ``baq_chip``
+       with a capacitance at every signal pin and ``clk_out`` timed from
+       ``clk_sample``, and the ``clk_sample`` to ``out_data[0]`` delay
+       falls from slow to typical to fast. ``window``: the recorder's
+       window from each pair agrees with the database's
    * - parasitics
      - ``spef/baq_chip_slow_1p08V_125C.spef``,
        ``spef/baq_chip_typ_1p20V_25C.spef``,
        ``spef/baq_chip_fast_1p32V_m40C.spef``
      - signoff's extraction of each RC corner, copied
-     - ``timing``: read with the netlist and ``func.sdc``, the three
-       corners in one session, with the unannotated drivers and the worst
-       setup and hold reported
+     - ``timing`` and ``shift``: each read with the netlist, one corner
+       per session (Timing of the netlist)
    * - constraints
      - ``sdc/func.sdc``, ``sdc/shift.sdc``
      - copies of the project's constraints
-     - ``timing`` and ``shift``: read on the netlist (shift without
-       parasitics)
+     - ``timing`` (``func.sdc``) and ``shift`` (``shift.sdc``)
    * - virus activity
      - ``activity/baq_chip_virus.saif``
      - ``make virus-activity``: the ``virus`` bench run in Verilator on
@@ -1106,19 +1120,236 @@ seven items of the check fail on it.
      - ``ir-maps``: the summary gives the die drop of both rails, and both
        pictures decode
 
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has a pair of models, one cell ``baq_chip`` each.
+``baq_chip_<corner>.lib`` holds the late delays and
+``baq_chip_<corner>_early.lib`` the early ones, and a timer reads them as
+the maximum and minimum library of the corner (``read_liberty -max`` and
+``-min``). A Liberty arc holds one delay, and at one corner the early and
+late delays of the output paths differ by about 0.1 ns, since the kit
+gives most pin capacitances as a range. The two files differ only in the
+output arcs.
+
+Both are written in a session that holds that corner alone, since with
+several corners loaded the fast model was written with slow delays. Inputs
+carry setup and hold arcs to their clocks, and each clock pin carries the
+early and late latency of its tree. The output arcs are measured on the
+database at each load of the output pads' tables, without derates, as the
+output window is measured. ``out_valid`` and ``out_data`` are timed from
+the rising edge of ``clk_sample``, ``ring_dout`` and ``ring_alert`` from
+the rising edge of ``clk_ring``, and ``clk_out`` has one negative-unate
+arc from ``clk_sample``. A board timer that creates ``clk_out`` as a
+generated clock of ``clk_sample`` at that pin therefore takes its latency
+from the model. Every arc counts from the chip's pin, so the board's own
+driver comes on top.
+
+The models cover the functional mode only. The shift mode is a tester
+mode at 25 MHz with every port on ``clk_core``, and a model of it would be
+another cell of the same name, which a board timer would have to be given
+in place of this one. ``scan_en`` and ``test_mode`` are held at 0 by case
+analysis and carry no arcs. The shift mode is timed on the netlist instead
+(Timing of the netlist).
+
+Each signal pin carries the capacitance of its pad cell's ``pad`` pin in
+the kit's pad Liberty of the corner. The kit gives no capacitance at the
+pin of an output pad, so the outputs carry that of the bidirectional pad
+of the same drive, which holds the same driver, clamps and diodes and the
+receiver besides, and so bounds it from above. A timer adds an output
+pin's own capacitance to the load that the pin drives, so the load axis
+of each output table is moved up by it and every delay stays the one
+measured. The supply ports are ``pg_pin`` groups at the corner's
+voltages.
+
+.. list-table:: Pin capacitance in pF
+   :header-rows: 1
+
+   * - Pins
+     - Pad cell (figure from)
+     - slow
+     - typical
+     - fast
+   * - inputs
+     - ``sg13g2_IOPadIn``
+     - 0.221 (0.195 to 0.244)
+     - 0.221 (0.195 to 0.242)
+     - 0.221 (0.196 to 0.240)
+   * - ``clk_out``, ``out_valid``, ``out_data``
+     - ``sg13g2_IOPadOut30mA`` (``sg13g2_IOPadInOut30mA``)
+     - 0.366
+     - 0.354
+     - 0.345
+   * - ``ring_dout``, ``ring_alert``
+     - ``sg13g2_IOPadOut16mA`` (``sg13g2_IOPadInOut16mA``)
+     - 0.272
+     - 0.265
+     - 0.260
+
+The recorder's window follows from the models. ``handoff-check``'s
+``window`` item reads the pair of each corner in OpenSTA, drives
+``clk_sample`` and loads the outputs as the functional constraints do,
+and takes c and d as defined under Recorder outputs, counted from the late
+arrival at ``clk_sample``. It runs the output window's own measurement
+(``scripts/output_window.tcl``) on the database with the same Liberty and
+the hand-off's SPEF of the corner, and fails if either end of c - d
+differs by more than 10 ps.
+
+``make output-window`` takes the flow's nominal extraction at every corner
+and the kit's ``libs.ref`` cell Liberty, where the models and signoff take
+signoff's extraction of each corner and the flow platform's cell Liberty.
+The item reports its figures beside the others. The difference is that of
+its inputs, and it does not fail the item.
+
+.. list-table:: Recorder window, c - d in ns (run r19)
+   :header-rows: 1
+
+   * - Corner
+     - Models
+     - Database, same inputs
+     - ``make output-window``
+     - Margins of the models to -0.5 and 4.0 ns
+   * - slow
+     - 1.213 to 2.199
+     - 1.213 to 2.199
+     - 1.162 to 2.289
+     - 1.713 and 1.801
+   * - typical
+     - 0.808 to 1.635
+     - 0.808 to 1.635
+     - 0.749 to 1.691
+     - 1.308 and 2.365
+   * - fast
+     - 0.567 to 1.235
+     - 0.567 to 1.235
+     - 0.511 to 1.277
+     - 1.067 and 2.765
+
+Timing of the netlist
+~~~~~~~~~~~~~~~~~~~~~
+
+``handoff-check``'s ``timing`` and ``shift`` items time ``baq_chip.v`` in
+OpenROAD, one session for each mode and corner, with the corner's Liberty,
+its SPEF from the hand-off and the mode's SDC. Each session reads the SPEF
+and then the SDC, propagates the clocks and checks recovery, removal and
+clock gating on chip variation, as signoff does. The worst setup and hold
+of each session must lie within 10 ps of signoff's figures for that mode
+and corner (``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` in signoff's ``report.json``, which are
+the least slack of signoff's session in
+``timing/<mode>/<corner>/sta.tsv``). A figure that misses fails the item,
+with its worst path beside signoff's. Until ``report.json`` is written,
+the items take the figures from the sessions' files.
+
+On run r19's database the twelve figures equal signoff's to the
+picosecond.
+
+.. list-table:: Worst slack in ns, hand-off netlist against signoff (run r19)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Setup, signoff
+     - Hold
+     - Hold, signoff
+   * - ``func``
+     - slow
+     - +0.369
+     - +0.369
+     - +0.221
+     - +0.221
+   * - ``func``
+     - typical
+     - +0.654
+     - +0.654
+     - +0.162
+     - +0.162
+   * - ``func``
+     - fast
+     - +0.537
+     - +0.537
+     - +0.087
+     - +0.087
+   * - ``shift``
+     - slow
+     - +1.620
+     - +1.620
+     - +0.221
+     - +0.221
+   * - ``shift``
+     - typical
+     - +5.414
+     - +5.414
+     - +0.159
+     - +0.159
+   * - ``shift``
+     - fast
+     - +7.393
+     - +7.393
+     - +0.076
+     - +0.076
+
+Power-aware netlist
+~~~~~~~~~~~~~~~~~~~
+
+``baq_chip_pg.v`` holds every cell of the database that has supply pins,
+the supply pads and corner cells included, with each supply pin on
+``VDD``, ``VSS``, ``IOVDD`` or ``IOVSS`` and those four as ports. The fill
+cells and I/O fillers are left out, since they carry no signal and the GDS
+holds them. The bond pads stay, on their pad's signal net. The cells that
+the route stage adds sit on the rails but are not joined to the supply
+nets in the database, so the database's own global connections are
+applied before the netlist is written. ``handoff-check``'s ``pg-netlist``
+item links the netlist in OpenROAD on the kit's LEF, compares the count of
+each cell with the database's, and fails on an unconnected supply pin.
+
+.. list-table:: Cells of the power-aware netlist (run r19)
+   :header-rows: 1
+
+   * - Kind
+     - Netlist
+     - Database
+   * - standard cells
+     - 69,277
+     - 69,277
+   * - antenna cells
+     - 572
+     - 572
+   * - SRAM macros
+     - 9
+     - 9
+   * - signal pads
+     - 62
+     - 62
+   * - supply pads
+     - 22
+     - 22
+   * - corner cells
+     - 4
+     - 4
+   * - bond pads
+     - 84
+     - 84
+   * - fill cells
+     - left out
+     - 232,855
+   * - I/O fillers
+     - left out
+     - 70
+
+The 70,030 cells of the netlist have 140,077 supply pins, all connected.
+
 Known limits
 ~~~~~~~~~~~~
 
-- The timing models cover the functional mode only. No model of the shift
-  mode is written, and ``scan_en`` and ``test_mode`` carry no arcs.
-- The models time ``out_valid`` and ``out_data`` from ``clk_sample``, and
-  the arcs of ``clk_out`` refer to ``clk_out`` itself (run r13's hand-off),
-  so the relation of the outputs to ``clk_out`` cannot be read from them.
-  The output window under Recorder outputs gives it.
-- In the hand-off written from run r13's database, each input bit carries
-  its pad's input capacitance (0.244 pF in the slow model), while the bus
-  entries (``h_i``, ``h_q``, ``v_i``, ``v_q``, ``out_data``), the outputs
-  and the supply pins carry 0.
+- The timing models cover the functional mode only (Timing models).
+- The outputs' capacitance in the models is that of the bidirectional
+  pad, an upper bound (Timing models).
+- ``make output-window`` reads other Liberty and parasitics than the
+  models and signoff, and its ends of c - d lie up to 90 ps from the
+  models' on run r19. Both leave at least 1.0 ns to each end of the
+  recorder's window.
 - The SRAMs' fast Liberty is characterized at -55 C, and the rest of the
   fast corner at -40 C.
 - The abstract obstructs all layers from Metal1 to TopMetal2 over the
@@ -1126,17 +1357,8 @@ Known limits
   pins and nothing of the inside. The signal pins are the 70 um bond pads
   on TopMetal2, and the supply pins carry their bond pads with some ring
   and strap shapes.
-- The netlists leave out the cells without signal pins. Besides corners,
-  I/O fillers and fill cells, this removes the 22 supply pads, from
-  ``baq_chip_pg.v`` as well. The pinout above and the GDS hold them.
-- ``handoff-check`` reads ``baq_chip.v`` but not ``baq_chip_pg.v``, and
-  times the shift mode on the netlist without parasitics.
-- ``handoff-check``'s timing item reads the three corners in one session
-  and prints the worst setup and hold that session reports (-5.058 ns and
-  -0.366 ns on run r18's views, -5.201 ns and -0.366 ns on r13's). With
-  several corners loaded those figures are not the chip's slack (signoff,
-  one corner at a time, read +0.369 ns and +0.076 ns on r18); the item
-  judges that the views are read and annotated, not their timing.
+- ``baq_chip.v`` leaves out every cell without signal pins, the 22 supply
+  pads and the four corner cells among them. ``baq_chip_pg.v`` holds them.
 
 Open items
 ----------
