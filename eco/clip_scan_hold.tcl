@@ -60,7 +60,8 @@ foreach pin $pins {
 note "$added delay cells at stitched scan inputs"
 
 if {$added} {
-  set fillers [clear_fillers $::new_cells]
+  set fillers [save_fillers]
+  remove_fillers
   eco_legalise $before
   set changed [eco_changed_nets $before]
   eco_remove_wires $changed

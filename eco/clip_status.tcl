@@ -111,8 +111,9 @@ foreach chain $::chains {
 close $chains_file
 
 # placement and route of the changed nets
-set fillers [clear_fillers $::new_cells]
-note "[llength $fillers] fill cells cleared round the new cells"
+set fillers [save_fillers]
+remove_fillers
+note "[llength $fillers] fill cells taken out"
 eco_legalise $before
 foreach cell $::new_cells {
   lassign [$cell getLocation] x y

@@ -20,8 +20,6 @@ export ECO1_HOLD_NAME = u_config_ring.sample_hold\[%d\]$$_DFFE_PN0P_
 export ECO1_LEAF_SLEW ?= 0.125
 # room left below the latest register arrival of the leaf's clock
 export ECO1_ARRIVAL_MARGIN ?= 0.02
-# half the side of the square round each new cell's first site where fill cells make room for the legaliser
-export ECO1_FILL_WINDOW ?= 30
 
 .PHONY: eco1-synth eco1-layout eco1-gds
 

@@ -157,24 +157,17 @@ proc centre_of {patterns} {
 }
 
 # fill cells
-# The fill cells within ECO1_FILL_WINDOW of a new cell's first site are taken out for the legaliser, and put
-# back under their own names where no new cell or antenna diode lies, so that the frozen placement names
-# only the fill cells that gave way.
-proc clear_fillers {cells} {
-  set window [ord::microns_to_dbu $::env(ECO1_FILL_WINDOW)]
-  set sites [lsort -unique [lmap cell $cells {$cell getLocation}]]
+# Every fill cell is taken out for the legaliser and the router's antenna diodes, and put back under its own
+# name where no new cell or diode lies, so that the frozen placement names only the fill cells that gave way.
+# The gaps between the release's cells are all that the new cells can take: with the fill cells taken out
+# only within 30 um of the new cells, no gap near the status registers took a scan flop (DPL-0036), and
+# within 100 um the antenna repair found no room (DPL-0036 again).
+proc save_fillers {} {
   set saved {}
   foreach inst [$::block getInsts] {
-    if {[lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach site $sites {
-      if {abs($x - [lindex $site 0]) <= $window && abs($y - [lindex $site 1]) <= $window} {
-        lappend saved [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
-        odb::dbInst_destroy $inst
-        break
-      }
+    if {[[$inst getMaster] isFiller]} {
+      lassign [$inst getLocation] x y
+      lappend saved [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient]]
     }
   }
   return $saved
@@ -187,9 +180,13 @@ proc restore_fillers {saved cells} {
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
   set removed {}
+  set masters [dict create]
   foreach filler $saved {
     lassign $filler name master x y orient
-    set cell_master [[ord::get_db] findMaster $master]
+    if {![dict exists $masters $master]} {
+      dict set masters $master [[ord::get_db] findMaster $master]
+    }
+    set cell_master [dict get $masters $master]
     set x_max [expr {$x + [$cell_master getWidth]}]
     set clear 1
     if {[dict exists $rows $y]} {
