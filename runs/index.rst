@@ -35,3 +35,4 @@ Records
    r16_eco_final_hold_round
    r17_eco_slow_pin_buffers
    r18_clean_closing_run
+   r19_release_rebuild

@@ -18,27 +18,67 @@ buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Not signed off (SIGNOFF OPEN): only signoff's tool row is open.** The
-RTL is frozen at commit be9a534 (4 trellis states). Run r18 is the
-closing run: `make signoff` from a clean checkout of commit 9c8cab8 with
-an empty build folder, 14:22 to 18:12 on 8 threads (1 h 44 min to the
-GDS, 1 h 46 min of signoff, 20 min of project checks), exit 0. Commits
-after 9c8cab8 change the records, the documents and the text of the
-pending row only.
+**Release 1.1 is declared: SIGNOFF OPEN, not signed off while signoff's
+tool row stands.** Its design and flow are those of commit 9c8cab8 (RTL
+frozen at be9a534, 4 trellis states); the documents of release 1.1 are
+those of the commit that carries this text. Its figures come from run r18,
+`make signoff` from a clean checkout of 9c8cab8 with an empty build folder
+(exit 0). Run r19 built the same design again from a clean checkout of
+1d9ea45 (the lock copy added, no flow change) with the lock beside it: its
+detailed route wrote the same database hash as r18 (`9d507ad33e1e164d9c0c`)
+and its sign-off gave r18's figures.
 
-- The full `signoff run signoff/baq_chip.toml --record`, with the DRC
-  deck's main and extra rules, gave **SIGNOFF OPEN**: 27 passed, open only
-  `baq_chip:routing:top_layer`, the tool row of `signoff/pending`. Setup
-  +0.369 ns, hold +0.076 ns, clocks, electrical, DRC, LVS, rtl, power and
-  IR pass. Its figures are in `runs/signoff.csv`.
+- The full `signoff run signoff/baq_chip.toml --record` of r18, with the
+  DRC deck's main and extra rules, gave **SIGNOFF OPEN**: 27 passed, open
+  only `baq_chip:routing:top_layer`, the tool row of `signoff/pending`.
+  Setup +0.369 ns, hold +0.076 ns, power 132.62 mW, IR 0.669% (VDD) and
+  0.627% (VSS). Its figures are in `runs/signoff.csv`.
+- `signoff run signoff/baq_chip.toml --release` on r19's database gave
+  **SIGNOFF FAIL**: 29 passed, failed only `routing` (the same
+  `top_layer` item, since a release run takes no pending row). Every other
+  item passed, the lock item included. Its DRC ran the main rules only,
+  since signoff runs the kit's extra rules in a release run only below
+  10,000 cells.
 - Every project check passes on r18's database: floorplan and
   utilization, scan shift on the placed and the final netlist, four-state,
   clock tree (skew 0.552 ns, insertion 3.117 ns, both modes), output
   window, virus against workload power, IR at 1.25 times the virus power,
   and signal layers.
-- `make handoff` built the hand-off views from r18's database, and `make
-  handoff-check` passed 7 of 7 (`make handoff-check-bad` failed on each
-  spoilt view).
+- `make handoff` built the hand-off views from r19's database, and `make
+  handoff-check` passed 9 of 9: every view read by its consuming tool, the
+  power-aware netlist linked with its supply pads and counted against the
+  database, the recorder window computed from the Liberty models, and each
+  corner and mode timed in a session of its own against signoff's figures
+  (all twelve equal to the picosecond). `make handoff-check-bad` failed on
+  each of the nine spoilt views.
+
+The utilization of 49.4% lies below the 53% that the core was sized for.
+Run r04 derived the core from the netlist of the frozen RTL (run r03:
+52,250 logic cells, 963,229 um2 at the floorplan with tie cells and scan
+flops) at 53% of the rows that the first macro arrangement left, and
+rounding to sites and rows gave 1,754.88 x 1,757.70 um in a 2,460 um die.
+`flow/floorplan.py` keeps that outline and checks only that a netlist
+still fits it. Run r08 then set the SRAM pairs back to back, which takes
+about 102,000 um2 fewer rows for halos, and later synthesis gives 0.9% less
+cell area (51,939 logic cells, 954,776 um2), so the same outline now holds
+954,776 um2 of cells in 1,933,071 um2 of free rows. A core derived afresh
+for 53% would measure 1,719.36 x 1,719.90 um, and the die would shrink
+only to 2,425 um, which the pad ring then sets.
+
+Changes since release 1.0 (commit 79986b4, run r13, where setup missed
+by 0.126 ns and the project's shift skew check by 0.163 ns):
+
+| Figure | Release 1.0 (r13) | Release 1.1 (r18) |
+|---|---|---|
+| setup, func, slow | -0.126 ns | +0.369 ns |
+| hold, every mode and corner | +0.009 ns | +0.076 ns |
+| clock skew, shift | 0.763 ns | 0.552 ns |
+| clock-pin slew at typical, signoff's clocks check (150 ps) | pass (figure not recorded) | pass, 143.4 ps |
+
+The ECO on the routed database became three rounds: the functional round,
+the shift round (clock multiplexer taps, buffers at the slow clock pins
+alone, shift hold at the scan and sample port data pins) and a final hold
+round on the routed wires (runs r14 to r17).
 
 What is open, and why:
 
@@ -46,17 +86,42 @@ What is open, and why:
   62 bond pad ports on TopMetal2 as signal shapes, so it cannot pass for a
   padded chip. Its pending row starts with 'tool:', and `make
   signal-layers` stands in (no signal wire above Metal5, run r18). Tried
-  again with signoff 1.6d on r18: same result. Since `signoff run
-  --release` takes no pending row, a release run fails on this item, and
-  no release has been declared on r18.
+  again with signoff 1.6d on r19: same result. The chip is therefore not
+  signed off, and `--release` fails on this item alone.
 - **Goals**: macro crossings at placement stand at 136 nets against the
-  goal of none (held by the floorplan check so that they cannot grow).
+  goal of none (held by the floorplan check so that they cannot grow). Run
+  r18's record lists them by macro and kind.
 
-Release 1.0 remains declared on commit 79986b4 with run r13's figures.
+**Release 1.2 (first ECO, input clipping status bits 134 and 135): built,
+not declared.** See the section below.
 
-CI (`.ci/run`, which calls `make ci`) passed 11 of 11 steps on a clean
-checkout of commit 9c8cab8 with an empty HOME, in 660 s, and again on
-42eb9bb (records and documents after r18), in 828 s.
+## First ECO (release 1.2, in progress)
+
+The first ECO adds the input clipping status bits `h_clip` (ring bit 134)
+and `v_clip` (bit 135), sticky flags of a full-scale sample taken into a
+line (`doc/interface.rst`). It is made on the routed and signed-off
+database of release 1.1, as `FLOW_VARIANT` `eco1` of the same flow, so that
+the frozen RTL and scripts still rebuild the release:
+
+- `eco/clip_status.patch` is the RTL, model and bench change, applied to a
+  copy of the frozen tree by `make eco-tree`. The patched bench adds the
+  clip case (`+test=clip`). CI builds the copy, checks that a moved tree
+  stops it, and runs the patched model, cases, lock, design and bench.
+- `eco/clip_status.tcl` adds the 56 cells of the patched RTL (8 scan flops
+  and 48 gates) in free sites beside the logic that they join, on clock
+  leaves chosen by rule, in the chains by a balanced assignment, and routes
+  only the changed nets. `eco/clip_scan_hold.tcl` mends shift hold at the
+  stitched scan inputs. `make eco1` runs the ECO on a built release, and
+  `make signoff` runs it beside the release's sign-off.
+- `signoff/baq_chip_eco1.toml` includes the locked limits of its name and
+  freezes ports, pins, pin order, outline and placement against the
+  released database.
+
+Status at this commit: the ECO's edit on run r19's database (run r20) was
+routing its changed nets; its scan hold round, GDS, `signoff run
+signoff/baq_chip_eco1.toml` and the project's checks on its database had
+not run. Release 1.2 is not declared, and `make handoff` still builds the
+views of release 1.1.
 
 ## Targets
 
