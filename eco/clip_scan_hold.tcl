@@ -68,9 +68,8 @@ if {$added} {
   global_route -end_incremental
   route_changed_nets eco1_scan_hold_route
   set new [added_cells $before]
-  set removed [restore_fillers $fillers $new]
+  set removed [restore_fillers $fillers $new ECO1_HOLD_FILL_]
   note "[llength $new] cells added, [llength $removed] fill cells given way: $removed"
-  filler_placement -prefix ECO1_HOLD_FILL_ $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
 } else {

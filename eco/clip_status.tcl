@@ -128,9 +128,8 @@ route_changed_nets eco1_route
 
 # fill
 set added [added_cells $before]
-set removed [restore_fillers $fillers $added]
+set removed [restore_fillers $fillers $added ECO1_FILL_]
 note "[llength $added] cells added, [llength $removed] fill cells given way: $removed"
-filler_placement -prefix ECO1_FILL_ $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 close $report

@@ -173,14 +173,19 @@ proc save_fillers {} {
   return $saved
 }
 
-proc restore_fillers {saved cells} {
+# A fill cell that gave way leaves the sites that no new cell or diode covers. Each gets a one-site fill cell,
+# since filler_placement takes every fill cell for free space and would fill over those put back.
+proc restore_fillers {saved cells prefix} {
   set rows [dict create]
   foreach cell $cells {
     set box [$cell getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
   }
-  set removed {}
   set masters [dict create]
+  set one_site [[ord::get_db] findMaster sg13g2_fill_1]
+  set site_width [$one_site getWidth]
+  set removed {}
+  set gaps 0
   foreach filler $saved {
     lassign $filler name master x y orient
     if {![dict exists $masters $master]} {
@@ -188,24 +193,39 @@ proc restore_fillers {saved cells} {
     }
     set cell_master [dict get $masters $master]
     set x_max [expr {$x + [$cell_master getWidth]}]
+    set spans [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}]
     set clear 1
-    if {[dict exists $rows $y]} {
-      foreach span [dict get $rows $y] {
+    foreach span $spans {
+      lassign $span left right
+      if {$x < $right && $left < $x_max} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      set inst [odb::dbInst_create $::block $cell_master $name]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    lappend removed $name
+    for {set site $x} {$site < $x_max} {incr site $site_width} {
+      set covered 0
+      foreach span $spans {
         lassign $span left right
-        if {$x < $right && $left < $x_max} {
-          set clear 0
+        if {$site < $right && $left < $site + $site_width} {
+          set covered 1
           break
         }
       }
+      if {!$covered} {
+        set inst [odb::dbInst_create $::block $one_site ${prefix}[incr gaps]]
+        $inst setOrient $orient
+        $inst setLocation $site $y
+        $inst setPlacementStatus PLACED
+      }
     }
-    if {!$clear} {
-      lappend removed $name
-      continue
-    }
-    set inst [odb::dbInst_create $::block $cell_master $name]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
   }
   return $removed
 }

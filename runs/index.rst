@@ -36,3 +36,4 @@ Records
    r17_eco_slow_pin_buffers
    r18_clean_closing_run
    r19_release_rebuild
+   r20_eco1_clip_status
