@@ -92,8 +92,13 @@ What is open, and why:
   goal of none (held by the floorplan check so that they cannot grow). Run
   r18's record lists them by macro and kind.
 
-**Release 1.2 (first ECO, input clipping status bits 134 and 135): built,
-not declared.** See the section below.
+**Release 1.2 (first ECO, input clipping status bits 134 and 135): not
+built, not declared.** See the section below.
+
+CI (`.ci/run`, which calls `make ci`) passed 16 of 16 steps on a clean
+checkout of commit 06e1461 with an empty HOME, in 1903 s, beside the
+ECO's route and the release's sign-off on the same machine (its placement
+step took 1,159 s of it).
 
 ## First ECO (release 1.2, in progress)
 
