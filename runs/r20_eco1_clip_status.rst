@@ -108,11 +108,33 @@ on placing fill cells, never on the logic:
      - one-site fill cells only where a fill cell that gave way leaves a
        site uncovered
 
+Fourth attempt
+--------------
+
+The fourth attempt (commit 4a03028's scripts) ran from 05:00 to 06:16
+and ended with ``ECO1_DONE``: the 56 cells legalised among the locked
+cells of the release, the 127 changed nets routed to 0 router violations,
+three rounds of the router's antenna repair (11, 3, then 1 violation, 0
+at the end), ``check_placement`` clean with the fill cells put back, and
+the database written as ``6_1_clip_status.odb``:
+
+.. code-block:: text
+
+   ECO1: 78 cells added, 364 fill cells given way: FILLER_391_825 FILLER_391_823 FILLER_322_2336 ...
+   ECO1 after setup -4.358 hold -3.110 setup_violations 17 hold_violations 17
+
+The 78 added cells are the 56 of the edit and 22 antenna diodes. No
+one-site fill cell was needed. The session's own summary reads the same
+before and after the edit; its 17 misses come from the session, which
+loads the functional SDC at three corners together without signoff's port
+budgets, and were not traced further. Only signoff's timing of the ECO
+database will judge the edit.
+
 Open
 ----
 
-When this record was written, the fourth attempt was routing. Not run
-yet: the scan hold round, the final report, the GDS, ``signoff run
+When this record was written, the scan hold round was running. Not run
+yet: the rest of the scan hold round, the final report, the GDS, ``signoff run
 signoff/baq_chip_eco1.toml --record`` with its ``[frozen]`` item and the
 goals on cells added, moved and removed, the project's checks on the ECO
 database (``make eco1-checks``), the clip case on the ECO's netlist

@@ -18,4 +18,4 @@ r16,8c140e5 (clean build of 838b453; ECO stage redone),full sign-off (SIGNOFF OP
 r17,9c8cab8 (stages to route of r16),timing sign-off (SIGNOFF PARTIAL),+0.369 (signoff),0,+0.076 (signoff),0,not run,51939,,1754.9,2460,"ECO shift round buffers only the slow clock pins, at the pins (2 buffers); signoff --only timing: 8 of 8 groups pass, clock-pin slew at typical 143.4 ps; make clock-tree PASS (skew 0.535 ns func, 0.552 ns shift; insertion 3.117 ns)"
 r18,9c8cab8 (clean checkout; empty build folder),make signoff (SIGNOFF OPEN),+0.369 (signoff),0,+0.076 (signoff),0,pass (main and extra rules; 1061 Pad.fR in the kit's pads not counted),51906,1121678,1754.9,2460,"closing run of the closure issue: make signoff from a clean checkout, exit 0; full signoff --record SIGNOFF OPEN, 27 passed, only routing:top_layer (tool row) open; every project check passes (clock-tree skew 0.552 ns, insertion 3.117 ns); hand-off views built and checked"
 r19,1d9ea45 (clean checkout; empty build folder; lock beside it),make signoff and signoff --release (release FAIL on the tool row alone),+0.369 (signoff),0,+0.076 (signoff),0,pass (release run: main rules),51906,1121678,1754.9,2460,"release 1.1 rebuilt: same route hash as r18 (9d507ad33e1e164d9c0c); --release: 29 passed, failed only routing:top_layer (tool row, not honoured at release), lock passes; hand-off 9 of 9 with every corner and mode equal to signoff's timing"
-r20,323faa2 and the fill fix (ECO on r19's routed database),ECO edit and route (in progress),,,,,not run,,,1754.9,2460,"first ECO, clipping status bits: 56 cells (8 scan flops, 48 gates) on leaves chosen by rule, chains 1936/1936/1937/1937; three attempts stopped on fill-cell placement (DPL-0036 twice, DPL-0033); fourth attempt routing at the end of the session; no ECO sign-off yet"
+r20,4a03028 (ECO on r19's routed database),ECO edit and route (scan hold round and sign-off not run),,,,,not run,,,1754.9,2460,"first ECO, clipping status bits: 56 cells (8 scan flops, 48 gates) on leaves chosen by rule, chains 1936/1936/1937/1937; three attempts stopped on fill-cell placement (DPL-0036 twice, DPL-0033); the fourth routed with 0 router and 0 antenna violations, 78 cells added (22 diodes), 364 fill cells given way; no ECO sign-off yet"

@@ -122,10 +122,12 @@ the frozen RTL and scripts still rebuild the release:
   freezes ports, pins, pin order, outline and placement against the
   released database.
 
-Status at this commit: the ECO's edit on run r19's database (run r20) was
-routing its changed nets; its scan hold round, GDS, `signoff run
-signoff/baq_chip_eco1.toml` and the project's checks on its database had
-not run. Release 1.2 is not declared, and `make handoff` still builds the
+Status at this commit: the ECO's edit on run r19's database (run r20)
+added its 56 cells and 22 antenna diodes, routed the 127 changed nets with
+no router or antenna violation, and gave way 364 fill cells. Its scan hold
+round was running; the GDS, `signoff run signoff/baq_chip_eco1.toml` (with
+the goals on cells added, moved and removed still to be written) and the
+project's checks on its database had not run. Release 1.2 is not declared, and `make handoff` still builds the
 views of release 1.1.
 
 ## Targets
