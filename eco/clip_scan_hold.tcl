@@ -22,14 +22,16 @@ set wanted [dict create]
 set channel [open $::env(REPORTS_DIR)/eco1_cells.rpt]
 foreach line [split [read $channel] "\n"] {
   if {[regexp {^scan: (\S+) into chain \d+ after \S+, before (\S+),} $line -> flop next]} {
-    dict set wanted $flop 1
-    dict set wanted $next 1
+    dict set wanted [string map {\\ ""} $flop] 1
+    dict set wanted [string map {\\ ""} $next] 1
   }
 }
 close $channel
+# The report gives database names (brackets escaped); the timer's names may drop the escapes, so both are
+# compared without backslashes.
 set pins {}
 foreach cell [get_cells *] {
-  if {[dict exists $wanted [get_full_name $cell]]} {
+  if {[dict exists $wanted [string map {\\ ""} [get_full_name $cell]]]} {
     lappend pins [get_pins -of_objects $cell -filter "lib_pin_name==SCD"]
   }
 }
@@ -63,7 +65,10 @@ if {$added} {
   set fillers [save_fillers]
   remove_fillers
   eco_legalise $before
-  set changed [eco_changed_nets $before]
+  # with the clock trunk's nets, as in the edit (clip_status.tcl)
+  set changed [eco_with_ndr_nets [eco_changed_nets $before]]
+  note "[llength $changed] nets routed again with the trunk's"
+  eco_check_net_names
   eco_remove_wires $changed
   global_route -end_incremental
   route_changed_nets eco1_scan_hold_route

@@ -95,8 +95,8 @@ foreach {lane bit index} {h 134 18 v 135 19} {
   set shift_or_keep [$ring_d getNet]
   $ring_d disconnect
   new_cell sg13g2_a21o_1 eco1_ring_${bit}_next $ring_site \
-    [dict create A1 [[$hold findITerm Q] getNet] A2 $ring_load B1 $shift_or_keep] [new_net eco1_ring_${bit}_next]
-  $ring_d connect [$::block findNet eco1_ring_${bit}_next]
+    [dict create A1 [[$hold findITerm Q] getNet] A2 $ring_load B1 $shift_or_keep] [new_net eco1_ring_${bit}_next_out]
+  $ring_d connect [$::block findNet eco1_ring_${bit}_next_out]
 
   lappend flops $pulse $sticky $snapshot $hold
 }
@@ -121,8 +121,14 @@ foreach cell $::new_cells {
     [ord::dbu_to_microns $y]]
 }
 set changed [eco_changed_nets $before]
-eco_remove_wires $changed
 note "[llength $changed] nets changed: [lmap net $changed {$net getName}]"
+# The clock trunk's nets (non-default rule) are routed again too, as in the release's ECO rounds: the router
+# keeps a net's old wires, and a trunk net that the antenna repair gives a diode is otherwise left open.
+set trunk [llength [eco_with_ndr_nets {}]]
+set changed [eco_with_ndr_nets $changed]
+note "[llength $changed] nets routed again with the trunk's $trunk"
+eco_check_net_names
+eco_remove_wires $changed
 global_route -end_incremental
 route_changed_nets eco1_route
 

@@ -31,9 +31,11 @@ $(ECO1_STAMPS)/synth: $(ECO1_TREE)/design.json
 	@mkdir -p $(dir $@) && touch $@
 
 # the new cells on the released database, routed, then the release's finish
+# Stamps: edit (leaves, new cells, their route), then layout (scan hold and finish), so that a change to the
+# scan-hold round restarts from the edited database.
 eco1-layout: $(ECO1_STAMPS)/layout
-$(ECO1_STAMPS)/layout: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl clock_leaves.tcl \
-  scan_chains.py) $(PROJECT_DIR)/flow/eco_route.tcl
+$(ECO1_STAMPS)/edit: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl \
+  clock_leaves.tcl) $(PROJECT_DIR)/flow/eco_route.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/6_0_release.sdc
@@ -49,6 +51,10 @@ $(ECO1_STAMPS)/layout: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco
 	  > $(ECO1_LOGS)/6_1_clip_status.out 2>&1
 	grep -q ECO1_DONE $(ECO1_LOGS)/6_1_clip_status.out
 	grep "^ECO1" $(ECO1_LOGS)/6_1_clip_status.out
+	@mkdir -p $(dir $@) && touch $@
+
+# shift hold at the stitched scan inputs, then the release's finish (fill, reports, final database)
+$(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py
 	$(PYTHON) $(PROJECT_DIR)/eco/scan_chains.py --release $(RESULTS_DIR)/scan_chains.json \
 	  --chains $(ECO1_RESULTS)/eco1_chains.txt --out $(ECO1_RESULTS)/scan_chains.json
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_scan_hold.tcl RUN_LOG_NAME_STEM=6_2_scan_hold \
@@ -95,5 +101,41 @@ eco1-checks:
 	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
 	  sys.stdout.write(''.join(p for p in re.split(r'(?m)^(?=diff )', text) if p.startswith('diff -ruN a/rtl/')))" \
 	  > $(ECO1_RTL_PATCH)
+	status=0; $(MAKE) -k eco1-frozen-same eco1-floorplan eco1-floorplan-bad || status=1; \
 	$(MAKE) -k scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) SCAN_DIR=$(WORK_HOME)/scan_eco1 \
-	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)"
+	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" || status=1; \
+	exit $$status
+
+# The floorplan check on the ECO's final database: outline, macros, pads and halos as in the release, and the
+# crossing nets against the release's final database (the release's own check reads its placed database,
+# before the tree and the repairs, which add crossings of their own), so that the ECO adds none.
+ECO1_LAYOUT_JSON = $(WORK_HOME)/eco1_layout.json
+RELEASE_FINAL_LAYOUT_JSON = $(WORK_HOME)/release_final_layout.json
+FLOORPLAN_DUMP = $(OPENROAD) -no_init -exit -python $(PROJECT_DIR)/flow/check_floorplan.py dump \
+  $(WORK_HOME)/results/ihp-sg13g2/baq_chip/base/2_floorplan.odb
+.PHONY: eco1-floorplan eco1-floorplan-bad
+$(RELEASE_FINAL_LAYOUT_JSON): $(WORK_HOME)/results/ihp-sg13g2/baq_chip/base/6_final.odb
+	$(FLOORPLAN_DUMP) $< $@ > $@.log 2>&1
+
+eco1-floorplan: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON)
+	$(FLOORPLAN_DUMP) $(ECO1_RESULTS)/6_final.odb $(ECO1_LAYOUT_JSON) > $(ECO1_LAYOUT_JSON).log 2>&1
+	$(PYTHON) $(PROJECT_DIR)/flow/check_floorplan.py check $(ECO1_LAYOUT_JSON) $(SETTINGS_DIR)/floorplan.txt \
+	  --start $(RELEASE_FINAL_LAYOUT_JSON)
+
+# The release's final database against its placed one must fail: the tree and the repairs added crossings.
+eco1-floorplan-bad: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON) | $(WORK_HOME)/layout.json
+	$(call expect_failure,$(PYTHON) $(PROJECT_DIR)/flow/check_floorplan.py check $(RELEASE_FINAL_LAYOUT_JSON) \
+	  $(SETTINGS_DIR)/floorplan.txt --start $(WORK_HOME)/layout.json,^FAIL: [0-9]+ nets cross a macro .* more than the start)
+
+# The frozen table's exceptions: the fill cells that the edit and the scan-hold round gave way, from their
+# reports. eco1-frozen-table writes the committed file; eco1-frozen-same fails when a run gives way to others.
+ECO1_FROZEN_TABLE = signoff/baq_chip_eco1_frozen.toml
+ECO1_FROZEN_ARGS = --report $(ECO1_REPORTS)/eco1_cells.rpt --optional $(ECO1_REPORTS)/eco1_scan_hold.rpt
+.PHONY: eco1-frozen-table eco1-frozen-same
+eco1-frozen-table:
+	$(PYTHON) eco/frozen_table.py $(ECO1_FROZEN_ARGS) --out $(ECO1_FROZEN_TABLE)
+
+eco1-frozen-same:
+	@mkdir -p build/eco
+	$(PYTHON) eco/frozen_table.py $(ECO1_FROZEN_ARGS) --out build/eco/frozen_table.toml
+	diff $(ECO1_FROZEN_TABLE) build/eco/frozen_table.toml && echo "eco1-frozen-same: the run gave way to the listed fill cells"

@@ -11,7 +11,12 @@ proc note {text} {
 
 # new cells and nets
 set ::new_cells {}
+# A net never takes an instance's name: parasitics name a net's nodes NET:N and an instance's pins INST:PIN,
+# so a shared name loses the net's nodes when the parasitics are read back (STA-1652).
 proc new_net {name} {
+  if {[$::block findInst $name] ne "NULL"} {
+    error "ECO1: net $name would share an instance's name"
+  }
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} {
     error "ECO1: net $name exists"
@@ -22,6 +27,9 @@ proc new_net {name} {
 
 # a cell at a site, its inputs on existing nets and its output on a new net, which it returns
 proc new_cell {master name site inputs {output_net ""}} {
+  if {[$::block findNet $name] ne "NULL"} {
+    error "ECO1: instance $name would share a net's name"
+  }
   set cell_master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $::block $cell_master $name]
   if {$inst eq "NULL"} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
@@ -11,7 +12,18 @@ parser.add_argument("--out", required=True, type=Path)
 args = parser.parse_args()
 
 release = json.loads(args.release.read_text())
-traced = [line.split() for line in args.chains.read_text().splitlines() if line.strip()]
+
+
+def tcl_words(line):
+    """The words of one Tcl list line: {braced} words keep their text as written, bare words too."""
+    words = []
+    for braced, bare in re.findall(r"\{([^{}]*)\}|(\S+)", line):
+        words.append(braced if braced or not bare else bare)
+    return words
+
+
+# eco1_chains.txt: one traced chain a line, as a Tcl list of flop names from scan input to scan output
+traced = [tcl_words(line) for line in args.chains.read_text().splitlines() if line.strip()]
 
 # a traced chain belongs to the release chain whose first flop it starts with
 chains = []

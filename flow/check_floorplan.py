@@ -281,22 +281,37 @@ def check_pads(layout, failures):
                 failures.append(f"{edge}: no I/O filler between {low_name} and {high_name}")
 
 
-def check_crossings(layout, failures, notes):
+def long_crossings(crossings):
+    wide = [entry for entry in crossings if entry[3] == "CLOCK" or entry[4] > CROSSING_FANOUT]
+    return wide, [entry for entry in crossings if entry not in wide and entry[2] > CROSSING_DETOUR_UM]
+
+
+def check_crossings(layout, failures, notes, start=None):
     crossings = layout.get("crossings")
     if crossings is None:
         failures.append("the layout has no crossing list")
         return
-    wide = [entry for entry in crossings if entry[3] == "CLOCK" or entry[4] > CROSSING_FANOUT]
-    long = [entry for entry in crossings if entry not in wide and entry[2] > CROSSING_DETOUR_UM]
+    wide, long = long_crossings(crossings)
     notes.append(f"{len(crossings)} nets cross a macro, {len(wide)} of them clock nets or nets of more than"
                  f" {CROSSING_FANOUT} pins, which the tree and the repair buffer later")
     for net, macro, detour, _, pins in sorted(long, key=lambda entry: -entry[2])[:10]:
         notes.append(f"crossing: {net} ({pins} pins) over {macro}, detour {detour:g} um")
     nets = {entry[0] for entry in long}
     notes.append(f"{len(nets)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um")
-    if len(nets) > CROSSING_LIMIT:
+    if start is None:
+        if len(nets) > CROSSING_LIMIT:
+            failures.append(f"{len(nets)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um,"
+                            f" more than {CROSSING_LIMIT}")
+        return
+    # An ECO's layout against its start at the same stage: the count may not grow.
+    if start.get("crossings") is None:
+        failures.append("the start layout has no crossing list")
+        return
+    limit = len({entry[0] for entry in long_crossings(start["crossings"])[1]})
+    notes.append(f"the start layout has {limit} such nets")
+    if len(nets) > limit:
         failures.append(f"{len(nets)} nets cross a macro with a detour over {CROSSING_DETOUR_UM:g} um,"
-                        f" more than {CROSSING_LIMIT}")
+                        f" more than the start layout's {limit}")
 
 
 def check_settings(settings, failures):
@@ -310,15 +325,16 @@ def check_settings(settings, failures):
         failures.append(f"MACRO_PLACE_HALO {settings.get('MACRO_PLACE_HALO')} is below {floorplan.HALO:g}")
 
 
-def check(layout_path, settings_path):
+def check(layout_path, settings_path, start_path=None):
     layout = json.loads(Path(layout_path).read_text())
+    start = json.loads(Path(start_path).read_text()) if start_path else None
     settings = read_settings(settings_path)
     failures = []
     notes = []
     check_utilization(layout, failures, notes)
     check_macros(layout, failures)
     check_pads(layout, failures)
-    check_crossings(layout, failures, notes)
+    check_crossings(layout, failures, notes, start)
     check_settings(settings, failures)
     for note in notes:
         print(f"note: {note}")
@@ -334,7 +350,10 @@ def main():
         return 0
     if len(sys.argv) == 4 and sys.argv[1] == "check":
         return check(sys.argv[2], sys.argv[3])
-    print("usage: check_floorplan.py dump FLOORPLAN.odb PLACED.odb LAYOUT.json | check LAYOUT.json SETTINGS.txt")
+    if len(sys.argv) == 6 and sys.argv[1] == "check" and sys.argv[4] == "--start":
+        return check(sys.argv[2], sys.argv[3], sys.argv[5])
+    print("usage: check_floorplan.py dump FLOORPLAN.odb PLACED.odb LAYOUT.json"
+          " | check LAYOUT.json SETTINGS.txt [--start START_LAYOUT.json]")
     return 2
 
 
