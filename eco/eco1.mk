@@ -101,7 +101,7 @@ eco1-checks:
 	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
 	  sys.stdout.write(''.join(p for p in re.split(r'(?m)^(?=diff )', text) if p.startswith('diff -ruN a/rtl/')))" \
 	  > $(ECO1_RTL_PATCH)
-	status=0; $(MAKE) -k eco1-frozen-same eco1-floorplan eco1-floorplan-bad || status=1; \
+	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad || status=1; \
 	$(MAKE) -k scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) SCAN_DIR=$(WORK_HOME)/scan_eco1 \
 	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" || status=1; \
 	exit $$status
@@ -127,15 +127,25 @@ eco1-floorplan-bad: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON) |
 	$(call expect_failure,$(PYTHON) $(PROJECT_DIR)/flow/check_floorplan.py check $(RELEASE_FINAL_LAYOUT_JSON) \
 	  $(SETTINGS_DIR)/floorplan.txt --start $(WORK_HOME)/layout.json,^FAIL: [0-9]+ nets cross a macro .* more than the start)
 
-# The frozen table's exceptions: the fill cells that the edit and the scan-hold round gave way, from their
-# reports. eco1-frozen-table writes the committed file; eco1-frozen-same fails when a run gives way to others.
-ECO1_FROZEN_TABLE = signoff/baq_chip_eco1_frozen.toml
-ECO1_FROZEN_ARGS = --report $(ECO1_REPORTS)/eco1_cells.rpt --optional $(ECO1_REPORTS)/eco1_scan_hold.rpt
-.PHONY: eco1-frozen-table eco1-frozen-same
-eco1-frozen-table:
-	$(PYTHON) eco/frozen_table.py $(ECO1_FROZEN_ARGS) --out $(ECO1_FROZEN_TABLE)
+# The fill cells that the edit and the scan-hold round gave way, from their reports. signoff's frozen item
+# compares netlists without fill, so they are listed here in place of frozen.except. eco1-fill-list writes the
+# committed list; eco1-fill-same fails when a run gives way to other cells or to a cell other than fill.
+ECO1_FILL_LIST = eco/fill_given_way.txt
+ECO1_FILL_ARGS = --report $(ECO1_REPORTS)/eco1_cells.rpt --optional $(ECO1_REPORTS)/eco1_scan_hold.rpt
+.PHONY: eco1-fill-list eco1-fill-same eco1-fill-bad
+eco1-fill-list:
+	$(PYTHON) eco/fill_given_way.py $(ECO1_FILL_ARGS) --out $(ECO1_FILL_LIST)
 
-eco1-frozen-same:
+eco1-fill-same:
 	@mkdir -p build/eco
-	$(PYTHON) eco/frozen_table.py $(ECO1_FROZEN_ARGS) --out build/eco/frozen_table.toml
-	diff $(ECO1_FROZEN_TABLE) build/eco/frozen_table.toml && echo "eco1-frozen-same: the run gave way to the listed fill cells"
+	$(PYTHON) eco/fill_given_way.py $(ECO1_FILL_ARGS) --out build/eco/fill_given_way.txt
+	diff $(ECO1_FILL_LIST) build/eco/fill_given_way.txt && echo "eco1-fill-same: the run gave way to the listed fill cells"
+
+# A report that gives way to a cell other than fill must stop the list.
+eco1-fill-bad:
+	@mkdir -p build/eco
+	@if $(PYTHON) eco/fill_given_way.py --report tests/cases/eco1_fill_bad_cells.rpt --out build/eco/fill_bad.txt \
+	  > build/eco/fill_bad.out 2>&1; then cat build/eco/fill_bad.out; echo "$@: the list took a logic cell"; exit 1; fi
+	@cat build/eco/fill_bad.out && grep -q 'names cells that are not fill' build/eco/fill_bad.out \
+	  || { echo "$@: the script failed, but not on the logic cell"; exit 1; }
+	@echo "$@: failed as expected"

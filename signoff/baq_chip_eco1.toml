@@ -16,3 +16,30 @@ gds = "$flow/results/ihp-sg13g2/baq_chip/eco1/6_final.gds"
 [frozen]
 start = "$flow/results/ihp-sg13g2/baq_chip/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# Fill cells are not in the netlists that this item compares, so the 345 or so that the ECO gives way are
+# neither counted nor accepted under except (a name that matches no change fails); eco/fill_given_way.txt
+# lists them, from the ECO's reports.
+
+# The ECO's own goals on the frozen item's figures, which count the cells of the netlist (no fill, no antenna
+# diodes). Estimate of cells added: the patched RTL adds 8 registers (a clip pulse and a sticky bit for each
+# lane, two snapshot and two hold bits), each a scan flop, and 48 gates (for each lane two full-scale
+# detectors of 7 gates on I and Q, the clip OR, the sample-valid inverse, the line's take_sample, the pulse's
+# AND, the sticky a21o, the snapshot and hold multiplexers and the ring bit's a21o: 21; shared: the inverse
+# of the sample-domain clear, the snapshot and hold enables and the ring load: 4), 56 in all; plus delay
+# cells at the stitched scan inputs where shift hold is short (a trial round on run r20's edit took 3, one at
+# each short input). The bound allows one at each of the 12 inputs that the stitching changes: 56 to 68.
+[[goal]]
+figure = "cells_added"
+min = 56
+max = 68
+
+# no existing cell moves or goes
+[[goal]]
+figure = "cells_moved"
+min = 0
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+min = 0
+max = 0
