@@ -94,17 +94,24 @@ eco1: eco-tree
 eco1-signoff:
 	$(SIGNOFF) run $(ECO1_CONFIG) --record > $(ECO1_SIGNOFF_LOG) 2>&1; status=$$?; tail -1 $(ECO1_SIGNOFF_LOG); exit $$status
 
-# The project's checks on the ECO's database. They share build/checks with the release's, so make signoff runs
-# them after the release's. The four-state run takes the patch's RTL hunks.
+# The project's checks on the ECO's database: the fill list, the floorplan (with its bad case), the clip case
+# of the patched bench on the ECO's final netlist (and its failure on the release's), then the release's checks
+# on the ECO's results. They share build/checks with the release's, so make signoff runs them after the
+# release's. The four-state run takes the patch's RTL hunks.
 ECO1_RTL_PATCH = build/eco/rtl.patch
 eco1-checks:
 	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
 	  sys.stdout.write(''.join(p for p in re.split(r'(?m)^(?=diff )', text) if p.startswith('diff -ruN a/rtl/')))" \
 	  > $(ECO1_RTL_PATCH)
-	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad || status=1; \
-	$(MAKE) -k scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) SCAN_DIR=$(WORK_HOME)/scan_eco1 \
+	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad eco-gates eco-gates-bad || status=1; \
+	$(MAKE) -k eco1-scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) \
 	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" || status=1; \
 	exit $$status
+
+# No target here has a release stage or stamp as a prerequisite: the settings files hold the checkout's
+# absolute paths, so a build folder used from another checkout takes every stage for stale, and a stamp
+# prerequisite would rebuild the release in place (flow.mk's scan-check-final, run with the ECO's
+# RESULTS_DIR, began to rebuild the tree in a test; the release's results were not touched).
 
 # The floorplan check on the ECO's final database: outline, macros, pads and halos as in the release, and the
 # crossing nets against the release's final database (the release's own check reads its placed database,
@@ -123,9 +130,13 @@ eco1-floorplan: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON)
 	  --start $(RELEASE_FINAL_LAYOUT_JSON)
 
 # The release's final database against its placed one must fail: the tree and the repairs added crossings.
-eco1-floorplan-bad: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON) | $(WORK_HOME)/layout.json
+RELEASE_PLACED_LAYOUT_JSON = $(WORK_HOME)/release_placed_layout.json
+$(RELEASE_PLACED_LAYOUT_JSON): $(WORK_HOME)/results/ihp-sg13g2/baq_chip/base/3_place.odb
+	$(FLOORPLAN_DUMP) $< $@ > $@.log 2>&1
+
+eco1-floorplan-bad: $(SETTINGS_DIR)/floorplan.txt $(RELEASE_FINAL_LAYOUT_JSON) $(RELEASE_PLACED_LAYOUT_JSON)
 	$(call expect_failure,$(PYTHON) $(PROJECT_DIR)/flow/check_floorplan.py check $(RELEASE_FINAL_LAYOUT_JSON) \
-	  $(SETTINGS_DIR)/floorplan.txt --start $(WORK_HOME)/layout.json,^FAIL: [0-9]+ nets cross a macro .* more than the start)
+	  $(SETTINGS_DIR)/floorplan.txt --start $(RELEASE_PLACED_LAYOUT_JSON),^FAIL: [0-9]+ nets cross a macro .* more than the start)
 
 # The fill cells that the edit and the scan-hold round gave way, from their reports. signoff's frozen item
 # compares netlists without fill, so they are listed here in place of frozen.except. eco1-fill-list writes the
@@ -149,3 +160,15 @@ eco1-fill-bad:
 	@cat build/eco/fill_bad.out && grep -q 'names cells that are not fill' build/eco/fill_bad.out \
 	  || { echo "$@: the script failed, but not on the logic cell"; exit 1; }
 	@echo "$@: failed as expected"
+
+# scan shift through every chain of the ECO's final netlist (eco1/scan_chains.json: the release's chains with
+# the new flops where the edit stitched them), with the delay cells of both ECO rounds and the tree
+ECO1_SCAN_DIR = $(WORK_HOME)/scan_eco1
+.PHONY: eco1-scan-check-final
+eco1-scan-check-final:
+	@mkdir -p $(ECO1_SCAN_DIR)
+	printf 'read_db %s\nwrite_verilog -remove_cells {bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_IOPad*Vdd sg13g2_IOPad*Vss sg13g2_fill_* sg13g2_antennanp} %s\n' \
+	  $(ECO1_RESULTS)/6_final.odb $(ECO1_SCAN_DIR)/baq_chip_final.v > $(ECO1_SCAN_DIR)/baq_chip_final.tcl
+	$(OPENROAD) -no_init -exit $(ECO1_SCAN_DIR)/baq_chip_final.tcl > $(ECO1_SCAN_DIR)/baq_chip_final.log 2>&1
+	$(PYTHON) $(PROJECT_DIR)/scripts/scan_shift.py --chains $(ECO1_RESULTS)/scan_chains.json \
+	  --netlist $(ECO1_SCAN_DIR)/baq_chip_final.v --work $(ECO1_SCAN_DIR)/shift_final

@@ -38,7 +38,7 @@ proc new_cell {master name site inputs {output_net ""}} {
   $inst setLocation {*}$site
   $inst setPlacementStatus PLACED
   dict for {pin net} $inputs {
-    [$inst findITerm $pin] connect $net
+    [$inst findITerm $pin] connect [branch_with_room $net $site]
   }
   foreach mterm [$cell_master getMTerms] {
     if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
@@ -117,6 +117,37 @@ proc nearest_branch {reference pin site} {
   if {$best eq ""} {
     error "ECO1: no branch of the net at $reference/$pin with room for a load"
   }
+  return $best
+}
+
+# A new load on an existing net stays within the kit's fanout limit of 8: a net that has 8 loads already gives
+# the load to the nearest net of its buffer tree (the same signal) that has room. Run r21's first edit tied a
+# ninth load to net16412 (place16413/X), which signoff's electrical check failed.
+proc branch_with_room {net site} {
+  if {[input_count $net] < 8} {
+    return $net
+  }
+  set best ""
+  foreach branch [tree_nets $net] {
+    if {[input_count $branch] >= 8} {
+      continue
+    }
+    foreach iterm [$branch getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "ECO1: [$net getName] has 8 loads and no net of its buffer tree has room for another"
+  }
+  note "[$net getName] has 8 loads: the new load joins [$best getName]"
   return $best
 }
 
