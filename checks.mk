@@ -48,7 +48,7 @@ output-window-bad:
 
 # virus power against the workload's on one netlist
 virus-power:
-	$(CHECK)/check_virus_power.py
+	$(CHECK)/check_virus_power.py $(VIRUS_ARGS)
 
 virus-power-bad:
 	$(call expect_failure,$(CHECK)/check_virus_power.py --swap,^FAIL virus-power: the virus draws no more)

@@ -97,7 +97,7 @@ eco1-signoff:
 # The project's checks on the ECO's database: the fill list, the floorplan (with its bad case), the clip case
 # of the patched bench on the ECO's final netlist (and its failure on the release's), then the release's checks
 # on the ECO's results. They share build/checks with the release's, so make signoff runs them after the
-# release's. The four-state run takes the patch's RTL hunks.
+# release's. The four-state run takes the patch's RTL hunks, the virus and workload runs the patched bench.
 ECO1_RTL_PATCH = build/eco/rtl.patch
 eco1-checks:
 	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
@@ -105,7 +105,8 @@ eco1-checks:
 	  > $(ECO1_RTL_PATCH)
 	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad eco-gates eco-gates-bad || status=1; \
 	$(MAKE) -k eco1-scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) \
-	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" || status=1; \
+	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" \
+	  VIRUS_ARGS="--tree $(ECO1_TREE) --work build/checks/virus_power_eco1" || status=1; \
 	exit $$status
 
 # No target here has a release stage or stamp as a prerequisite: the settings files hold the checkout's

@@ -37,3 +37,4 @@ Records
    r18_clean_closing_run
    r19_release_rebuild
    r20_eco1_clip_status
+   r21_eco1_layout_and_signoff

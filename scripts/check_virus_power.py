@@ -29,8 +29,8 @@ endmodule
 """
 
 
-def run(command, log, **options):
-    result = subprocess.run(command, capture_output=True, text=True, cwd=kit.ROOT, **options)
+def run(command, log, cwd=None, **options):
+    result = subprocess.run(command, capture_output=True, text=True, cwd=cwd or kit.ROOT, **options)
     Path(log).write_text(result.stdout + result.stderr)
     return result
 
@@ -46,7 +46,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", help="gate netlist; default: written from 6_final.odb, else the synthesized one")
 parser.add_argument("--swap", action="store_true", help="judge each run with the other's activity")
 parser.add_argument("--work", default="build/checks/virus_power")
+parser.add_argument("--tree", help="take the bench and its cases from this copy of the tree (an ECO's patched"
+                    " tree); default: the project's own")
 args = parser.parse_args()
+tree = Path(args.tree).resolve() if args.tree else kit.ROOT
 
 work = kit.ROOT / args.work
 work.mkdir(parents=True, exist_ok=True)
@@ -106,13 +109,13 @@ try:
 
     # build
     memories = kit.LIBS / "sg13g2_sram/verilog"
-    sources = [kit.ROOT / "scripts/activity_top.sv", kit.ROOT / "tb/baq_chip_tb.sv", netlist, models]
+    sources = [kit.ROOT / "scripts/activity_top.sv", tree / "tb/baq_chip_tb.sv", netlist, models]
     sources += [memories / f"{macro}.v" for macro in kit.MACROS]
     sources += [memories / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
                 memories / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
     config = work / "tracing.vlt"
     config.write_text('`verilator_config\ntracing_off -file "*/sg13g2_sram/*"\n')
-    cases = [kit.ROOT / f"tests/cases/{name}.case" for name in RUNS]
+    cases = [tree / f"tests/cases/{name}.case" for name in RUNS]
     key = digest(sources + cases, str(PERIOD_NS))
     binary = work / "obj/Vactivity_top"
     stamp = work / "activity.key"
@@ -131,7 +134,7 @@ try:
         # both runs on the same netlist
         for name in RUNS:
             command = [str(binary), f"+test={name}", f"+period_ns={PERIOD_NS}", f"+activity={saifs[name]}"]
-            result = run(command, work / f"{name}.log", timeout=14400)
+            result = run(command, work / f"{name}.log", cwd=tree, timeout=14400)
             output = result.stdout
             if result.returncode != 0 or "BENCH FAIL" in output or "ACTIVITY end" not in output:
                 raise kit.CannotRun(f"the {name} run failed on the netlist, see {work / (name + '.log')}")
