@@ -92,8 +92,11 @@ What is open, and why:
   goal of none (held by the floorplan check so that they cannot grow). Run
   r18's record lists them by macro and kind.
 
-**Release 1.2 (first ECO, input clipping status bits 134 and 135): not
-built, not declared.** See the section below.
+**Release 1.2 (first ECO, input clipping status bits 134 and 135): built
+on release 1.1's database, not declared.** Run r21's ECO database fails
+signoff's electrical item on one net (a ninth load, mended in commit
+c164ca5 and rebuilt as run r22) and adds one macro crossing. See the
+section below.
 
 CI (`.ci/run`, which calls `make ci`) passed 16 of 16 steps on a clean
 checkout of commit 06e1461 with an empty HOME, in 1903 s, beside the
@@ -122,13 +125,38 @@ the frozen RTL and scripts still rebuild the release:
   freezes ports, pins, pin order, outline and placement against the
   released database.
 
-Status at this commit: the ECO's edit on run r19's database (run r20)
-added its 56 cells and 22 antenna diodes, routed the 127 changed nets with
-no router or antenna violation, and gave way 364 fill cells. Its scan hold
-round was running; the GDS, `signoff run signoff/baq_chip_eco1.toml` (with
-the goals on cells added, moved and removed still to be written) and the
-project's checks on its database had not run. Release 1.2 is not declared, and `make handoff` still builds the
-views of release 1.1.
+Status at this commit (run r21, `runs/r21_eco1_layout_and_signoff.rst`):
+the ECO ran on run r19's routed database from the working tree (commits
+da8504a and 2bb2016), not yet by `make signoff` from a clean checkout.
+
+- The edit added 56 cells and 13 antenna diodes and routed 401 nets (the
+  127 that changed and the 274 clock-trunk nets, as the release's rounds
+  do), with 0 router and 0 antenna violations; the scan-hold round added 3
+  delay cells; 360 fill cells gave way (`eco/fill_given_way.txt`).
+- `signoff run signoff/baq_chip_eco1.toml --only logic,layout,timing,goals`
+  gave SIGNOFF FAIL: 19 passed; frozen passed (0 changes to ports, pins,
+  pin order, outline and placement; cells added 59, moved 0, removed 0,
+  inside the goals); setup +0.367 ns, hold +0.086 ns, clock-pin slew
+  143.4 ps, IR 0.670% / 0.627%, power 132.71 mW; **failed electrical**
+  (`place16413/X` drives 9 loads, limit 8) and goals only on the bench
+  figure that the partial run left out; routing open on its tool row.
+- Project checks on the ECO database: clip case on the final netlist,
+  scan shift on the final netlist, four-state, clock tree (skew 0.582 ns,
+  insertion 3.118 ns), output window and signal layers pass; **the
+  floorplan check fails** (141 nets cross a macro against the release's
+  140 on its final database: lane H's full-scale detectors stand south of
+  the west pair and read `sample_i[7]`, whose other loads lie north).
+  Virus power and IR margin: see the record.
+- The full `signoff run signoff/baq_chip_eco1.toml --record` on r21's
+  database was running when this was written, and cannot pass while the
+  fanout miss stands. Run r22 (the edit with commit c164ca5's fanout
+  rule) was being built.
+- signoff's frozen item compares netlists without fill, so the fill cells
+  that gave way are listed in `eco/fill_given_way.txt` and not under
+  `frozen.except`, where a name that matches no change fails.
+
+Release 1.2 is not declared, and `make handoff` still builds the views of
+release 1.1.
 
 ## Targets
 
