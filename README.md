@@ -98,10 +98,9 @@ signoff's electrical item on one net (a ninth load, mended in commit
 c164ca5 and rebuilt as run r22) and adds one macro crossing. See the
 section below.
 
-CI (`.ci/run`, which calls `make ci`) passed 16 of 16 steps on a clean
-checkout of commit 06e1461 with an empty HOME, in 1903 s, beside the
-ECO's route and the release's sign-off on the same machine (its placement
-step took 1,159 s of it).
+CI (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean
+checkout of commit 3f2e67a with an empty HOME, in 1931 s, beside the ECO's
+route and its signoff run on the same machine.
 
 ## First ECO (release 1.2, in progress)
 
