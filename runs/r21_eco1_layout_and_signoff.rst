@@ -261,3 +261,27 @@ Open
   and does not predict the slew after the new load (signoff's clocks item
   read 143.4 ps at the release's worst pin, and no ECO sink is over), and
   there is no leaf-buffer fallback.
+
+Results after this record was first written
+-------------------------------------------
+
+- The full ``signoff run signoff/baq_chip_eco1.toml --record`` on r21's
+  database ended with **SIGNOFF FAIL**: 28 passed; failed only
+  ``electrical`` (the fanout miss); open ``routing`` (the tool row). DRC
+  passed (3 of 3 items, 13,751 s), LVS passed (25 of 25), the lock item
+  passed, bench_lane_msps 120.03. Its figures are in ``runs/signoff.csv``
+  under ``baq_chip_eco1``.
+- ``make virus-power`` on r21 with the patched bench: PASS, virus 133.543
+  mW against workload 122.274 mW (ratio 1.092).
+- Run r22: the edit with commit c164ca5's fanout rule, in a separate build
+  folder whose ``base`` results link to run r19's (``make eco1-layout
+  eco1-gds WORK_HOME=...``; ``DIE_SIZE=2460`` given by hand, since that
+  folder had no settings files). The rule moved one load (``net16412 has
+  8 loads: the new load joins net16414``); cells, diodes, scan-hold cells
+  and the 360 fill cells given way are those of r21. ``signoff run
+  signoff/baq_chip_eco1.toml --only logic,layout,timing,goals -D
+  flow=...`` on r22: every item passed (electrical 19 of 19, frozen 5 of
+  5 with cells_added 59, moved 0, removed 0; setup +0.367 ns, hold +0.086
+  ns), routing open on its tool row, goals short only of the bench figure
+  that the partial run leaves out. The full run with DRC and LVS and the
+  project checks on r22 were not run before the session ended.

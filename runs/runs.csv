@@ -20,3 +20,4 @@ r18,9c8cab8 (clean checkout; empty build folder),make signoff (SIGNOFF OPEN),+0.
 r19,1d9ea45 (clean checkout; empty build folder; lock beside it),make signoff and signoff --release (release FAIL on the tool row alone),+0.369 (signoff),0,+0.076 (signoff),0,pass (release run: main rules),51906,1121678,1754.9,2460,"release 1.1 rebuilt: same route hash as r18 (9d507ad33e1e164d9c0c); --release: 29 passed, failed only routing:top_layer (tool row, not honoured at release), lock passes; hand-off 9 of 9 with every corner and mode equal to signoff's timing"
 r20,4a03028 (ECO on r19's routed database),ECO edit and route (scan hold round and sign-off not run),,,,,not run,,,1754.9,2460,"first ECO, clipping status bits: 56 cells (8 scan flops, 48 gates) on leaves chosen by rule, chains 1936/1936/1937/1937; three attempts stopped on fill-cell placement (DPL-0036 twice, DPL-0033); the fourth routed with 0 router and 0 antenna violations, 78 cells added (22 diodes), 364 fill cells given way; no ECO sign-off yet"
 r21,da8504a/2bb2016 (ECO on r19's routed database),"ECO layout, GDS, early signoff (logic, layout, timing): FAIL on fanout",+0.367 (signoff),0,+0.086 (signoff),0,full run in progress,51933,1122896,1754.9,2460,"first ECO completed: 56 cells + 13 diodes, 401 nets routed (127 changed, 274 trunk), scan hold 3 delay cells, 360 fill cells given way; frozen 0 changes (cells_added 59); failed: fanout place16413/X 9 of 8 (fix c164ca5, run r22); floorplan check 141 crossings against 140 (sample_i[7] of lane H); clip case, scan shift, four-state, clock tree, output window, signal layers pass"
+r22,c164ca5 (ECO on r19's routed database; separate build folder),"ECO layout and GDS; early signoff (logic, layout, timing): every item passes but the tool row",+0.367 (signoff),0,+0.086 (signoff),0,not run,51933,,1754.9,2460,"r21 with the fanout rule: one load moved to net16414; electrical 19 of 19; frozen 0 changes, cells_added 59; full signoff with DRC/LVS and the project checks not run; r21's full signoff: FAIL on electrical alone, DRC and LVS pass"

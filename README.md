@@ -147,9 +147,14 @@ da8504a and 2bb2016), not yet by `make signoff` from a clean checkout.
   the west pair and read `sample_i[7]`, whose other loads lie north).
   Virus power and IR margin: see the record.
 - The full `signoff run signoff/baq_chip_eco1.toml --record` on r21's
-  database was running when this was written, and cannot pass while the
-  fanout miss stands. Run r22 (the edit with commit c164ca5's fanout
-  rule) was being built.
+  database: SIGNOFF FAIL, 28 passed, failed only electrical (the fanout
+  miss), routing open on its tool row; DRC and LVS pass. Virus power on
+  r21 with the patched bench passes (133.5 against 122.3 mW).
+- Run r22 (the edit with commit c164ca5's fanout rule, same cells and fill)
+  passed every item of `--only logic,layout,timing,goals` but its tool
+  row (electrical 19 of 19; goals short only of the bench figure that a
+  partial run leaves out). Its full signoff run and project checks have
+  not run, so release 1.2 is not declared.
 - signoff's frozen item compares netlists without fill, so the fill cells
   that gave way are listed in `eco/fill_given_way.txt` and not under
   `frozen.except`, where a name that matches no change fails.
