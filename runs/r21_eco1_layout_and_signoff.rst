@@ -271,6 +271,9 @@ Results after this record was first written
   passed (3 of 3 items, 13,751 s), LVS passed (25 of 25), the lock item
   passed, bench_lane_msps 120.03. Its figures are in ``runs/signoff.csv``
   under ``baq_chip_eco1``.
+- ``scripts/check_ir_margin.py --report build/signoff/baq_chip_eco1/report.json``
+  (the ``ir-margin`` check on r21's full run): PASS, worst 0.837% at 1.25
+  times the virus power (limit 2.0%).
 - ``make virus-power`` on r21 with the patched bench: PASS, virus 133.543
   mW against workload 122.274 mW (ratio 1.092).
 - Run r22: the edit with commit c164ca5's fanout rule, in a separate build

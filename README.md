@@ -149,7 +149,8 @@ da8504a and 2bb2016), not yet by `make signoff` from a clean checkout.
 - The full `signoff run signoff/baq_chip_eco1.toml --record` on r21's
   database: SIGNOFF FAIL, 28 passed, failed only electrical (the fanout
   miss), routing open on its tool row; DRC and LVS pass. Virus power on
-  r21 with the patched bench passes (133.5 against 122.3 mW).
+  r21 with the patched bench passes (133.5 against 122.3 mW), and IR at
+  1.25 times the virus power reads 0.837% (limit 2%).
 - Run r22 (the edit with commit c164ca5's fanout rule, same cells and fill)
   passed every item of `--only logic,layout,timing,goals` but its tool
   row (electrical 19 of 19; goals short only of the bench figure that a
