@@ -58,8 +58,10 @@ foreach {lane bit index} {h 134 18 v 135 19} {
 
   # clip pulse in the sample capture, from the sample taken into a line
   set site [centre_of [list "${capture}sample_\[iq\]\\\["]]
-  set not_full_i [not_full_scale eco1_${lane}_i $site [lmap k {0 1 2 3 4 5 6 7} {q "${capture}sample_i\\\[$k\\\]\\\$"}]]
-  set not_full_q [not_full_scale eco1_${lane}_q $site [lmap k {0 1 2 3 4 5 6 7} {q "${capture}sample_q\\\[$k\\\]\\\$"}]]
+  foreach part {i q} {
+    set bits [lmap k {0 1 2 3 4 5 6 7} {q "${capture}sample_${part}\\\[$k\\\]\\\$"}]
+    set not_full_$part [not_full_scale eco1_${lane}_$part [clear_site $site $bits] $bits]
+  }
   set clip [new_cell sg13g2_nand2_1 eco1_${lane}_clip $site [dict create A $not_full_i B $not_full_q]]
   # the flop of sample_valid resets to 1 and so holds its inverse
   set valid [new_cell sg13g2_inv_1 eco1_${lane}_sample_valid $site [dict create A [q "${capture}sample_valid\\\$"]]]

@@ -195,6 +195,98 @@ proc centre_of {patterns} {
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
+# Macro crossings
+# No signal layer crosses a memory from north to south, so a net with pins north and south of a macro, within
+# its width, goes round the macro's open end; the floorplan check counts such nets and an ECO may not add one.
+# Run r21 put lane H's full-scale detectors at the centre of its sample registers, south of the survivor
+# memories, while sample_i[7] and all its loads lay north of them: a new crossing with a detour of 1,216 um.
+# A site that would give a net that its cells read a first crossing moves past the macro's nearer open end,
+# by ECO_CLEAR_UM, at the same height: a pin beside a macro's end lies on neither side of it. The pins are read
+# as the floorplan check reads them (a pin's average shape, a macro's pin just outside its face).
+set ::eco_clear [ord::microns_to_dbu 30]
+set ::eco_macros {}
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set ends {}
+    if {[$box xMin] > [$core xMin] && [$box xMin] - $::eco_clear > [$core xMin] + $::eco_clear} {
+      lappend ends [expr {[$box xMin] - $::eco_clear}]
+    }
+    if {[$box xMax] < [$core xMax] && [$box xMax] + $::eco_clear < [$core xMax] - $::eco_clear} {
+      lappend ends [expr {[$box xMax] + $::eco_clear}]
+    }
+    lappend ::eco_macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $ends]
+  }
+}
+
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 1 : [$box yMax] + 1}]
+    }
+    lappend points [list $x $y]
+  }
+  return $points
+}
+
+proc clear_site {site nets} {
+  for {set round 0} {$round < 4} {incr round} {
+    set moved 0
+    foreach macro $::eco_macros {
+      lassign $macro name x0 y0 x1 y1 ends
+      lassign $site sx sy
+      if {$sx <= $x0 || $sx >= $x1} {
+        continue
+      }
+      set north [expr {2 * $sy >= $y0 + $y1}]
+      foreach net $nets {
+        set sides {}
+        foreach point [pin_points $net] {
+          lassign $point x y
+          if {$x > $x0 && $x < $x1 && $y >= $y1} {
+            dict set sides north 1
+          } elseif {$x > $x0 && $x < $x1 && $y <= $y0} {
+            dict set sides south 1
+          }
+        }
+        if {[dict size $sides] == 2 || ![dict size $sides]} {
+          continue
+        }
+        if {[dict exists $sides north] == $north} {
+          continue
+        }
+        if {![llength $ends]} {
+          error "ECO1: [$net getName] would cross $name, which has no open end"
+        }
+        set best [lindex $ends 0]
+        foreach end $ends {
+          if {abs($end - $sx) < abs($best - $sx)} {
+            set best $end
+          }
+        }
+        note [format "site %.1f %.1f um: %s would cross %s; moved to x %.1f um" [ord::dbu_to_microns $sx] \
+          [ord::dbu_to_microns $sy] [$net getName] $name [ord::dbu_to_microns $best]]
+        set site [list $best $sy]
+        set moved 1
+        break
+      }
+    }
+    if {!$moved} {
+      return $site
+    }
+  }
+  error "ECO1: no site near $site clear of the macros for [lmap net $nets {$net getName}]"
+}
+
 # fill cells
 # Every fill cell is taken out for the legaliser and the router's antenna diodes, and put back under its own
 # name where no new cell or diode lies, so that the frozen placement names only the fill cells that gave way.
