@@ -1040,8 +1040,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-database of the flow (``build/flow`` unless ``HANDOFF_FLOW`` names another)
-and from signoff's output for that database (``build/signoff/baq_chip``).
+database of the first ECO (release 1.2, ``FLOW_VARIANT`` ``eco1`` under
+``build/flow`` unless ``HANDOFF_FLOW`` names another) and from signoff's
+output for that database (``build/signoff/baq_chip_eco1``); the virus
+activity is simulated with the patched tree's bench, which reads the ECO's
+status bits. Release 1.1's views come from ``make handoff
+HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=.
+HANDOFF_TREE_TARGET=``.
 It ends with a ``MANIFEST`` of the SHA-256 sums of the files. ``make
 handoff-check`` reads each view with the tool that uses it, times the
 netlist in both modes against signoff's figures of the same database, and

@@ -47,8 +47,8 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, log, timeout):
-    result = subprocess.run(command, capture_output=True, text=True, cwd=kit.ROOT, timeout=timeout)
+def run(command, log, timeout, cwd=kit.ROOT):
+    result = subprocess.run(command, capture_output=True, text=True, cwd=cwd, timeout=timeout)
     Path(log).write_text(result.stdout + result.stderr)
     return result
 
@@ -102,7 +102,10 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--check-only", action="store_true", help="report an existing SAIF without simulating")
+    parser.add_argument("--tree", help="take the bench and its virus case from this copy of the tree (an ECO's"
+                        " patched tree, whose bench reads the ECO's status bits); default: the project's own")
     args = parser.parse_args()
+    tree = Path(args.tree).resolve() if args.tree else kit.ROOT
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -124,7 +127,7 @@ def main():
             # build, skipped when the sources are unchanged
             models = cell_models(netlist, work)
             memories = kit.LIBS / "sg13g2_sram/verilog"
-            sources = [kit.ROOT / "scripts/activity_top.sv", kit.ROOT / "tb/baq_chip_tb.sv", netlist, models]
+            sources = [kit.ROOT / "scripts/activity_top.sv", tree / "tb/baq_chip_tb.sv", netlist, models]
             sources += [memories / f"{macro}.v" for macro in kit.MACROS]
             sources += [memories / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
                         memories / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
@@ -135,7 +138,7 @@ def main():
                 hasher.update(path.read_bytes())
             binary = work / "obj/Vactivity_top"
             stamp = work / "build.key"
-            run_key = f"{hasher.hexdigest()} {(kit.ROOT / 'tests/cases' / (TEST + '.case')).read_text()} {periods} {saif}"
+            run_key = f"{hasher.hexdigest()} {(tree / 'tests/cases' / (TEST + '.case')).read_text()} {periods} {saif}"
             run_stamp = work / "run.key"
             if binary.is_file() and stamp.is_file() and stamp.read_text() == hasher.hexdigest():
                 print(f"virus-activity: reusing the simulator in {work / 'obj'}, whose sources are unchanged")
@@ -158,7 +161,7 @@ def main():
                 saif.unlink(missing_ok=True)
                 log = work / f"{TEST}.log"
                 result = run([str(binary), f"+test={TEST}", f"+period_ns={periods['clk_core']}",
-                              f"+activity={saif}"], log, 14400)
+                              f"+activity={saif}"], log, 14400, cwd=tree)
                 if result.returncode != 0 or "BENCH PASS" not in result.stdout or "ACTIVITY end" not in result.stdout:
                     raise kit.CannotRun(f"the {TEST} run did not pass on the netlist, see {log}")
                 run_stamp.write_text(run_key)

@@ -216,7 +216,7 @@ and is not committed.
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
 | `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took about 3 h 50 min on 8 threads in run r18, and the whole target has not yet been run |
 | `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it |
-| `make handoff` | after `make signoff`: the hand-off views of release 1.1 under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures |
+| `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
 ## Documents
 
