@@ -25,17 +25,28 @@ global_route -start_incremental
 set before [eco_snapshot]
 
 # full scale: a net that is low while the byte is -128 or +127, that is, while bits 6 to 0 agree and bit 7
-# differs from them
+# differs from them. The sign term compares bit 7 with bit 0, which equals bit 6 whenever the and/nor terms
+# let a full scale through, so the function is that of the RTL (signoff's equivalence item proves it).
+# Each gate stands at the site unless one of its inputs would cross a macro there (clear_site): in lane H,
+# bit 7 of I lies north of the survivor memories and bits 0 to 2 south of them, so only the sign gate goes
+# past the memories' open end. Run r23 moved the whole I detector there; the reroute of the sample bits
+# that already go round the memories raised sample_i[5] to 338 fF against the limit of 300.
 proc not_full_scale {name site bits} {
   lassign $bits b0 b1 b2 b3 b4 b5 b6 b7
-  set ones_low [new_cell sg13g2_and4_1 ${name}_ones_low $site [dict create A $b0 B $b1 C $b2 D $b3]]
-  set ones_high [new_cell sg13g2_and3_1 ${name}_ones_high $site [dict create A $b4 B $b5 C $b6]]
-  set zeros_low [new_cell sg13g2_nor4_1 ${name}_zeros_low $site [dict create A $b0 B $b1 C $b2 D $b3]]
-  set zeros_high [new_cell sg13g2_nor3_1 ${name}_zeros_high $site [dict create A $b4 B $b5 C $b6]]
-  set mixed [new_cell sg13g2_a22oi_1 ${name}_mixed $site \
+  set ones_low [new_cell sg13g2_and4_1 ${name}_ones_low [clear_site $site [list $b0 $b1 $b2 $b3]] \
+    [dict create A $b0 B $b1 C $b2 D $b3]]
+  set ones_high [new_cell sg13g2_and3_1 ${name}_ones_high [clear_site $site [list $b4 $b5 $b6]] \
+    [dict create A $b4 B $b5 C $b6]]
+  set zeros_low [new_cell sg13g2_nor4_1 ${name}_zeros_low [clear_site $site [list $b0 $b1 $b2 $b3]] \
+    [dict create A $b0 B $b1 C $b2 D $b3]]
+  set zeros_high [new_cell sg13g2_nor3_1 ${name}_zeros_high [clear_site $site [list $b4 $b5 $b6]] \
+    [dict create A $b4 B $b5 C $b6]]
+  set mixed [new_cell sg13g2_a22oi_1 ${name}_mixed \
+    [clear_site $site [list $ones_low $ones_high $zeros_low $zeros_high]] \
     [dict create A1 $ones_low A2 $ones_high B1 $zeros_low B2 $zeros_high]]
-  set same_sign [new_cell sg13g2_xnor2_1 ${name}_sign $site [dict create A $b7 B $b6]]
-  return [new_cell sg13g2_or2_1 ${name}_not_full $site [dict create A $mixed B $same_sign]]
+  set same_sign [new_cell sg13g2_xnor2_1 ${name}_sign [clear_site $site [list $b7 $b0]] [dict create A $b7 B $b0]]
+  return [new_cell sg13g2_or2_1 ${name}_not_full [clear_site $site [list $mixed $same_sign]] \
+    [dict create A $mixed B $same_sign]]
 }
 
 # status handshake enables, shared by both lanes
@@ -60,7 +71,7 @@ foreach {lane bit index} {h 134 18 v 135 19} {
   set site [centre_of [list "${capture}sample_\[iq\]\\\["]]
   foreach part {i q} {
     set bits [lmap k {0 1 2 3 4 5 6 7} {q "${capture}sample_${part}\\\[$k\\\]\\\$"}]
-    set not_full_$part [not_full_scale eco1_${lane}_$part [clear_site $site $bits] $bits]
+    set not_full_$part [not_full_scale eco1_${lane}_$part $site $bits]
   }
   set clip [new_cell sg13g2_nand2_1 eco1_${lane}_clip $site [dict create A $not_full_i B $not_full_q]]
   # the flop of sample_valid resets to 1 and so holds its inverse
