@@ -313,26 +313,28 @@ four faults below were taken into the ECO before it was built.
      - signoff's crossings check and ``make scan-check-final`` on the ECO
        netlist
 
-What was run against rows E1 to E4 (runs r20 and r21, on the ECO database
-of run r21 unless named):
+What was run against rows E1 to E4 (runs r20, r21 and r25; the ECO
+database of run r25, commit 705c273, unless named):
 
 - E1: the clip case passed on the patched RTL (run r20, ``signoff run
   --only lock,design,bench,coverage,mutants`` on the patched tree) and on
-  the ECO's final netlist (``make eco-gates``, run r21); it fails on the
-  release's netlist at the ring read-back (``make eco-gates-bad``).
-- E2: every new clock sink went to a leaf that the rule chose (run r20's
-  record lists them). ``make clock-tree`` passed in both modes (skew 0.582
-  ns in shift, insertion 3.118 ns), and signoff's slack, clocks and
-  electrical clock items passed in the early signoff run (clock-pin slew
-  143.4 ps at the release's worst pin). The rule's slew is read at 10 ps
-  resolution and is not predicted after the new load, and the leaf-buffer
-  fallback is not written (no leaf needed one; the script stops instead).
-  The electrical check failed on a data net, not a clock: the edit gave
-  ``net16412`` a ninth load, mended by commit c164ca5 (run r22).
-- E3: the lock item passed on the patched tree in run r20; the full signoff
-  run of r21 includes it (see the README for its verdict). The pending row
-  ``baq_chip_eco1:routing:top_layer`` was honoured in the early run (item
-  OPEN).
+  the ECO's final netlist (``make eco-gates``, runs r21 and r25); it fails
+  on the release's netlist at the ring read-back (``make eco-gates-bad``).
+  The full signoff run of r25 ran the patched bench (bench, coverage,
+  mutants and gate simulation items).
+- E2: every new clock sink went to a leaf that the rule chose (run r25's
+  record lists the leaves, the loads before and the arrivals in both
+  modes). ``make clock-tree`` passed in both modes (skew 0.582 ns in shift,
+  insertion 3.118 ns), and signoff's slack, clocks and electrical items
+  passed on r25. The rule's slew is read at 10 ps resolution and is not
+  predicted after the new load, and the leaf-buffer fallback is not
+  written (no leaf needed one; the script stops instead). Electrical
+  misses on data nets met on the way: a ninth load on ``net16412`` (run
+  r21, mended in c164ca5) and 338 fF on ``sample_i[5]`` (run r23, mended in
+  705c273).
+- E3: the lock item passed on the patched tree in run r20 and in the full
+  signoff run of r25. The pending row ``baq_chip_eco1:routing:top_layer``
+  was honoured (item OPEN).
 - E4: signoff's crossings item passed (every synchronizer scheme) and
   ``make eco1-scan-check-final`` passed on the ECO's final netlist (chains
-  of 1,936/1,936/1,937/1,937 flops, 0 mismatches).
+  of 1,936/1,936/1,937/1,937 flops, 0 mismatches), runs r21 and r25.

@@ -38,3 +38,6 @@ Records
    r19_release_rebuild
    r20_eco1_clip_status
    r21_eco1_layout_and_signoff
+   r23_eco1_detector_siting
+   r24_clean_signoff_stopped
+   r25_eco1_per_gate_siting

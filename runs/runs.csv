@@ -21,3 +21,5 @@ r19,1d9ea45 (clean checkout; empty build folder; lock beside it),make signoff an
 r20,4a03028 (ECO on r19's routed database),ECO edit and route (scan hold round and sign-off not run),,,,,not run,,,1754.9,2460,"first ECO, clipping status bits: 56 cells (8 scan flops, 48 gates) on leaves chosen by rule, chains 1936/1936/1937/1937; three attempts stopped on fill-cell placement (DPL-0036 twice, DPL-0033); the fourth routed with 0 router and 0 antenna violations, 78 cells added (22 diodes), 364 fill cells given way; no ECO sign-off yet"
 r21,da8504a/2bb2016 (ECO on r19's routed database),"ECO layout, GDS, early signoff (logic, layout, timing): FAIL on fanout",+0.367 (signoff),0,+0.086 (signoff),0,full run in progress,51933,1122896,1754.9,2460,"first ECO completed: 56 cells + 13 diodes, 401 nets routed (127 changed, 274 trunk), scan hold 3 delay cells, 360 fill cells given way; frozen 0 changes (cells_added 59); failed: fanout place16413/X 9 of 8 (fix c164ca5, run r22); floorplan check 141 crossings against 140 (sample_i[7] of lane H); clip case, scan shift, four-state, clock tree, output window, signal layers pass"
 r22,c164ca5 (ECO on r19's routed database; separate build folder),"ECO layout and GDS; early signoff (logic, layout, timing): every item passes but the tool row",+0.367 (signoff),0,+0.086 (signoff),0,not run,51933,,1754.9,2460,"r21 with the fanout rule: one load moved to net16414; electrical 19 of 19; frozen 0 changes, cells_added 59; full signoff with DRC/LVS and the project checks not run; r21's full signoff: FAIL on electrical alone, DRC and LVS pass"
+r23,11ce2e4 (ECO on r19's routed database; 4 threads; separate build folder),"ECO layout and GDS; early signoff: FAIL on capacitance",+0.368 (signoff),0,+0.092 (signoff),0,not run,,,1754.9,2460,"clear_site moved lane H's whole I detector past the survivor memories' east end: floorplan check on the edited database 140 of 140 (r21: 141); the reroute of the sample bits took sample_i[5] to 338 fF (limit 300), electrical 15 of 19"
+r24,11ce2e4 (clean checkout; empty build folder; lock beside it),"make signoff, stopped at 18:35 in the release's ECO shift round",,,,,not run,,,1754.9,2460,"route hash 9d507ad33e1e164d9c0c and the functional and shift rounds' databases equal r19's; stopped by a script meant to stop only its ECO part (it matched the recipe's text); make gds resumed in the same folder wrote r19's 6_final.odb (SHA-1 760a0ede46dc5cbb9fd1); no sign-off or check ran"

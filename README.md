@@ -93,14 +93,17 @@ What is open, and why:
   r18's record lists them by macro and kind.
 
 **Release 1.2 (first ECO, input clipping status bits 134 and 135): built
-on release 1.1's database, not declared.** Run r21's ECO database fails
-signoff's electrical item on one net (a ninth load, mended in commit
-c164ca5 and rebuilt as run r22) and adds one macro crossing. See the
-section below.
+on release 1.1's database, not declared.** Run r25 (commit 705c273 on run
+r19's database, from the working tree) is the ECO's record: its full signoff run had passed every
+item that had ended (DRC still running at this commit), with routing open
+on its tool row.
+Release 1.2 is declared only from `make signoff` on a clean checkout with
+both configurations, which has not yet run to its end (run r24 was stopped
+in the release's ECO rounds). See the section below.
 
 CI (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean
-checkout of commit 3f2e67a with an empty HOME, in 1931 s, beside the ECO's
-route and its signoff run on the same machine.
+checkout of commit 6be0d2b with an empty HOME, in 1904 s, beside run r25's
+sign-off and run r24's resumed GDS on the same machine.
 
 ## First ECO (release 1.2, in progress)
 
@@ -124,44 +127,58 @@ the frozen RTL and scripts still rebuild the release:
   freezes ports, pins, pin order, outline and placement against the
   released database.
 
-Status at this commit (run r21, `runs/r21_eco1_layout_and_signoff.rst`):
-the ECO ran on run r19's routed database from the working tree (commits
-da8504a and 2bb2016), not yet by `make signoff` from a clean checkout.
+Status at this commit (run r25, `runs/r25_eco1_per_gate_siting.rst`; runs
+r21 to r24 before it):
 
-- The edit added 56 cells and 13 antenna diodes and routed 401 nets (the
-  127 that changed and the 274 clock-trunk nets, as the release's rounds
-  do), with 0 router and 0 antenna violations; the scan-hold round added 3
-  delay cells; 360 fill cells gave way (`eco/fill_given_way.txt`).
-- `signoff run signoff/baq_chip_eco1.toml --only logic,layout,timing,goals`
-  gave SIGNOFF FAIL: 19 passed; frozen passed (0 changes to ports, pins,
-  pin order, outline and placement; cells added 59, moved 0, removed 0,
-  inside the goals); setup +0.367 ns, hold +0.086 ns, clock-pin slew
-  143.4 ps, IR 0.670% / 0.627%, power 132.71 mW; **failed electrical**
-  (`place16413/X` drives 9 loads, limit 8) and goals only on the bench
-  figure that the partial run left out; routing open on its tool row.
-- Project checks on the ECO database: clip case on the final netlist,
-  scan shift on the final netlist, four-state, clock tree (skew 0.582 ns,
-  insertion 3.118 ns), output window and signal layers pass; **the
-  floorplan check fails** (141 nets cross a macro against the release's
-  140 on its final database: lane H's full-scale detectors stand south of
-  the west pair and read `sample_i[7]`, whose other loads lie north).
-  Virus power and IR margin: see the record.
-- The full `signoff run signoff/baq_chip_eco1.toml --record` on r21's
-  database: SIGNOFF FAIL, 28 passed, failed only electrical (the fanout
-  miss), routing open on its tool row; DRC and LVS pass. Virus power on
-  r21 with the patched bench passes (133.5 against 122.3 mW), and IR at
-  1.25 times the virus power reads 0.837% (limit 2%).
-- Run r22 (the edit with commit c164ca5's fanout rule, same cells and fill)
-  passed every item of `--only logic,layout,timing,goals` but its tool
-  row (electrical 19 of 19; goals short only of the bench figure that a
-  partial run leaves out). Its full signoff run and project checks have
-  not run, so release 1.2 is not declared.
+- Run r21 (the first complete ECO database) failed signoff's electrical
+  item on a ninth load (mended in c164ca5, run r22) and the floorplan
+  check on one new macro crossing (lane H's I detector south of the
+  survivor memories read `sample_i[7]`, whose loads all lie north).
+- Run r23 (commit 11ce2e4, `clear_site`) moved that detector past the
+  memories' east end: the floorplan check passed (140 of 140), but the
+  reroute of the sample bits took `sample_i[5]` to 338 fF against 300.
+- Run r25 (commit 705c273) sites each detector gate by itself, so only the
+  gate that reads bit 7 of I (the sign term, now bit 7 against bit 0)
+  stands past the memories' end. The edit added 56 cells and 12 antenna
+  diodes and routed 401 nets with 0 router violations; the scan-hold round
+  added 3 delay cells; 357 fill cells gave way (`eco/fill_given_way.txt`,
+  written from this run).
+- The full `signoff run signoff/baq_chip_eco1.toml --record` on r25,
+  started at 19:10: every item that had ended at this commit passed (lock,
+  design, bench, coverage, mutants, gate simulation, equivalence, frozen,
+  electrical 19 of 19, slack 36 of 36, clocks, power, IR, LVS 25 of 25,
+  rtl); routing is open on its tool row; DRC had not ended.
+- Project checks on r25's database: floorplan (140 crossings, as the
+  release's final database), clip case on the final netlist (and its
+  failure on the release's), scan shift on the final netlist, four-state,
+  clock tree (skew 0.582 ns, insertion 3.118 ns), output window (1.011 and
+  1.710 ns), virus power (133.6 against 122.3 mW, patched bench) and
+  signal layers pass; IR at 1.25 times the virus power waits for the
+  full run's report. `eco1-fill-same` failed against
+  r21's list and passes against the list now committed from r25.
+- Run r24, `make signoff` from a clean checkout of 11ce2e4, rebuilt release
+  1.1 through detailed route and the functional and shift ECO rounds with
+  databases equal to run r19's byte for byte (route hash
+  `9d507ad33e1e164d9c0c`), and was then stopped at 18:35 by a script of
+  this session meant to stop only its ECO part (it matched the recipe's
+  own text); no sign-off or check of r24 ran. `make gds`, started again in the same
+  checkout and build folder, redid those rounds and wrote the release's
+  final database with run r19's SHA-1 (`760a0ede46dc5cbb9fd1`).
 - signoff's frozen item compares netlists without fill, so the fill cells
   that gave way are listed in `eco/fill_given_way.txt` and not under
   `frozen.except`, where a name that matches no change fails.
 
-Release 1.2 is not declared, and `make handoff` still builds the views of
-release 1.1.
+`make handoff` now builds the views from the ECO's database (release 1.2)
+and its signoff output; tried on run r21's database, `make handoff-check`
+passed 9 of 9 and `make handoff-check-bad` failed on each of the nine
+spoilt views. It has not been run on r25's database. Release 1.1's views
+come from `make handoff HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip
+HANDOFF_TREE=. HANDOFF_TREE_TARGET=`.
+
+Open for release 1.2: `make signoff` from a clean checkout with both
+configurations to its end (about six hours on this machine, more than was
+left of this session once run r25 was needed); the hand-off from the
+declared database.
 
 ## Targets
 
@@ -214,7 +231,7 @@ and is not committed.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
-| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took about 3 h 50 min on 8 threads in run r18, and the whole target has not yet been run |
+| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took 1 h 44 min to the GDS and 1 h 46 min of sign-off on 8 threads in run r18 (unloaded); the whole target has not yet run to its end (run r24 was stopped) |
 | `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it |
 | `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
