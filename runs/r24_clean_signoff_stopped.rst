@@ -57,8 +57,10 @@ at 18:57 (at a lower priority, beside run r25's sign-off), to compare the
 release's final database with run r19's; it redid the ECO rounds, since
 their stamp had not been written. Its final database has run r19's SHA-1
 (``6_final.odb`` ``760a0ede46dc5cbb9fd1``): release 1.1's database comes
-out of commit 11ce2e4 unchanged. Its GDS step had not ended when this
-record was written.
+out of commit 11ce2e4 unchanged. Its GDS steps ended at 20:50 (exit 0);
+the GDS's SHA-1 differs from run r19's (``70f2cb14c196`` against
+``ba0e78b54ad1``). A GDS stream holds the time that it was written in its
+library header, and the two layouts were not compared by XOR.
 
 Open
 ----
