@@ -154,4 +154,7 @@ dumped from run r19's database.
 Before and after
 ----------------
 
-Written once the full run has ended.
+Not written: the full run's DRC (the extra-rule partition ``extra0``, one
+thread) was still running at 22:33, about three hours in, when the session
+stopped, so this run has no sign-off verdict and no IR margin. A new full
+run is needed.

@@ -95,8 +95,8 @@ What is open, and why:
 **Release 1.2 (first ECO, input clipping status bits 134 and 135): built
 on release 1.1's database, not declared.** Run r25 (commit 705c273 on run
 r19's database, from the working tree) is the ECO's record: its full signoff run had passed every
-item that had ended (DRC still running at this commit), with routing open
-on its tool row.
+item that had ended, with routing open on its tool row, but its DRC had
+not ended when the session stopped, so it has no verdict.
 Release 1.2 is declared only from `make signoff` on a clean checkout with
 both configurations, which has not yet run to its end (run r24 was stopped
 in the release's ECO rounds). See the section below.
