@@ -148,3 +148,15 @@ seconds. The gate-level run takes its cell models from the Liberty through
 Yosys, adds its own model of the clock gate cells, whose Liberty function
 Yosys cannot read, and keeps the cells traced, because ``read_saif`` takes
 activity from the pins of each instance.
+
+Rebuild comparison
+------------------
+
+``scripts/gds_same.py A.gds B.gds`` compares two GDS streams record by
+record with the dates of the BGNLIB and BGNSTR records left out, since the
+stream writer stamps the time of writing there. It is no make target: the
+run records use it to show that a clean rebuild wrote the release's GDS
+again (run r26 against run r19). It exits 1 when the streams differ and 2
+when a file does not read as GDS; run r26's record shows both on bad
+inputs (the GDS before its last fill step, a copy with one coordinate bit
+flipped, a copy cut short).

@@ -41,3 +41,4 @@ Records
    r23_eco1_detector_siting
    r24_clean_signoff_stopped
    r25_eco1_per_gate_siting
+   r26_clean_signoff_two_configs

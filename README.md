@@ -93,13 +93,20 @@ What is open, and why:
   r18's record lists them by macro and kind.
 
 **Release 1.2 (first ECO, input clipping status bits 134 and 135): built
-on release 1.1's database, not declared.** Run r25 (commit 705c273 on run
-r19's database, from the working tree) is the ECO's record: its full signoff run had passed every
-item that had ended, with routing open on its tool row, but its DRC had
-not ended when the session stopped, so it has no verdict.
-Release 1.2 is declared only from `make signoff` on a clean checkout with
-both configurations, which has not yet run to its end (run r24 was stopped
-in the release's ECO rounds). See the section below.
+on release 1.1's database, not declared.** Run r26 (`runs/r26_clean_signoff_two_configs.rst`)
+is `make signoff` from a clean checkout of commit 287f158 with an empty
+build folder and both configurations, started at 23:04. At this commit it
+had rebuilt release 1.1 with every database equal to run r19's (route hash
+`9d507ad33e1e164d9c0c`, final database SHA-1 `760a0ede46dc5cbb9fd1`) and
+its GDS equal record for record but for the dates, in 4 h 24 min (run r18:
+1 h 44 min; the machine is about 2.5 times slower than it was then); the
+release's full sign-off had passed every item that had ended but the tool
+row, and the ECO's edit was routing with every line of the edit equal to
+run r25's. The whole target takes longer on this machine as it is now than
+a session lasts, so release 1.2 is not declared. Run r25 (commit 705c273
+on run r19's database, from the working tree) is the ECO's last complete
+layout: its full signoff run passed every item that ended, with routing
+open on its tool row, but its DRC had not ended when that session stopped.
 
 CI (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean
 checkout of commit 6be0d2b with an empty HOME, in 1904 s, beside run r25's
@@ -176,9 +183,11 @@ come from `make handoff HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_c
 HANDOFF_TREE=. HANDOFF_TREE_TARGET=`.
 
 Open for release 1.2: `make signoff` from a clean checkout with both
-configurations to its end (about six hours on this machine, more than was
-left of this session once run r25 was needed); the hand-off from the
-declared database.
+configurations to its end. Run r26 shows that on this machine as it is now
+the target takes about nine to ten hours (4 h 24 min to the release's GDS,
+then the ECO's layout and its sign-off, whose DRC runs its extra rules on
+one core for about three hours), longer than a session; the hand-off from
+the declared database.
 
 ## Targets
 
@@ -231,7 +240,7 @@ and is not committed.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
-| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took 1 h 44 min to the GDS and 1 h 46 min of sign-off on 8 threads in run r18 (unloaded); the whole target has not yet run to its end (run r24 was stopped) |
+| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took 1 h 44 min to the GDS and 1 h 46 min of sign-off on 8 threads in run r18 (unloaded) and 4 h 24 min to the GDS in run r26 on the same machine since slowed; the whole target has not yet run to its end (run r24 was stopped; run r26 had not ended at this commit) |
 | `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it |
 | `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
