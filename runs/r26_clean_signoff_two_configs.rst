@@ -93,7 +93,7 @@ run's log):
    PASS  equiv 6 of 6; macros 19 of 19; mutants 2 of 2
    PASS  exceptions 3 of 3; constrained 19 of 19; clocks 13 of 13
    PASS  sdc 22 of 22; gatesim 18 of 18; power 5 of 5; ir 2 of 2
-   PASS  rtl 7 of 7
+   PASS  rtl 7 of 7; lvs 25 of 25
    OPEN  routing 5 of 6 items passed
          fail top_layer: 62 nets above Metal5: clk_core on TopMetal2 at
          390.000 105.000 um, ... [open: tool: the item counts the chip's
@@ -105,16 +105,57 @@ signoff 1.6d: same result.
 ECO (release 1.2)
 -----------------
 
-The ECO's stages began at 03:29, once the release's GDS existed: parasitic
-extraction of the release's database (03:29), the clock leaves of both
-modes (03:32, 03:34), the chains (03:37) and the edit with its incremental
-route (``eco/clip_status.tcl``). Every ``ECO1`` line of the edit up to the
-route equals run r25's (same sites, leaves, chains, 127 changed nets, 401
-nets routed again with the trunk's 274).
+The ECO's stages began at 03:29, once the release's GDS existed:
+
+.. list-table:: Stages (ECO, ``FLOW_VARIANT`` eco1)
+   :header-rows: 1
+
+   * - Stage
+     - Done at
+   * - parasitic extraction of the release's database
+     - 03:29
+   * - clock leaves of both modes (E2)
+     - 03:32, 03:34
+   * - edit and incremental route (``eco/clip_status.tcl``)
+     - 04:13
+   * - scan hold round (``eco/clip_scan_hold.tcl``), final database
+     - 04:32
+   * - final report
+     - 04:42
+   * - GDS: merge, seal ring, fill
+     - (metal fill ended 04:56; front-end fill running)
+
+Every ``ECO1`` line of the edit and of the scan hold round equals run
+r25's, and the ECO's final database has run r25's SHA-1
+(``6_final.odb`` ``ed033af2e44b967525ec``): the same 56 cells and 12
+antenna diodes (68 added), 342 fill cells given way in the edit and 15 in
+the scan hold round, 127 nets changed and 401 routed again with the trunk's
+274, chains 1,936/1,936/1,937/1,937, 3 delay cells at stitched scan inputs,
+and the clock leaves of run r25's record. The tool's own lines:
+
+.. code-block:: text
+
+   ECO1: scan: 4 chains of 1935 1935 1934 1934 flops
+   ECO1: net16412 has 8 loads: the new load joins net16414
+   ECO1: site 439.9 1007.3 um: u_lane_h.u_sample_capture.sample_i\[7\] would cross
+         u_lane_h.u_tcq_i.u_survivor_ram.u_macro; moved to x 1085.2 um
+   ECO1: clock leaf clknet_leaf_6_sample_clock_regs for a sink at 439.9 1007.3 um,
+         17.0 um away: func clk_sample 3 0 2.5012 2.5013 0.0200, shift clk_core 3 0 2.944...
+   ECO1: scan: chains of 1936 1936 1937 1937 flops
+   ECO1: 127 nets changed: ...
+   ECO1: 401 nets routed again with the trunk's 274
+   ECO1: 68 cells added, 342 fill cells given way: ...
+   ECO1: 3 delay cells at stitched scan inputs
+   ECO1: 3 cells added, 15 fill cells given way: ...
+   ECO1 scan hold u_config_ring.sample_hold[19]$_DFFE_PN0P_/SCD: 0.151 ns
+   ECO1_SCAN_HOLD_DONE
 
 Status at this record's commit
 ------------------------------
 
-Written at 04:40, 5 h 36 min into the run. The release's DRC and LVS, the
-ECO's route, scan-hold round, GDS and full sign-off, and the project's
-checks on both databases had not ended.
+Written at 05:00, 5 h 56 min into the run. The release's DRC (its
+extra-rule partitions ``extra0`` and ``extra4`` each on one core since
+about 03:55), the ECO's GDS fill, the ECO's full sign-off, and the
+project's checks on both databases had not ended. The ECO's sign-off
+starts once its GDS exists; on run r25 its DRC alone ran over three hours,
+so it cannot end before this session does.
