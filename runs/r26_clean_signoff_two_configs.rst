@@ -100,7 +100,10 @@ run's log):
          own ports, ...]
 
 The routing item is the tool row of ``signoff/pending``, tried again with
-signoff 1.6d: same result.
+signoff 1.6d: same result. The DRC (main rules, density and the extra-rule
+partitions) was still running at 06:28: every partition had written its
+report but ``extra0``, which had run on one core since 03:54 (``extra4``,
+the other long one, ended at 05:53).
 
 ECO (release 1.2)
 -----------------
@@ -150,12 +153,41 @@ and the clock leaves of run r25's record. The tool's own lines:
    ECO1 scan hold u_config_ring.sample_hold[19]$_DFFE_PN0P_/SCD: 0.151 ns
    ECO1_SCAN_HOLD_DONE
 
+ECO sign-off
+------------
+
+``signoff run signoff/baq_chip_eco1.toml --record`` started at about 04:59,
+once the ECO's GDS existed. Items that had ended at 06:28 (from the run's
+log):
+
+.. code-block:: text
+
+   PASS  lock 2 of 2; design 14 of 14; bench 15 of 15; coverage 3 of 3
+   PASS  size 2 of 2; structure 6 of 6; placement 3 of 3; antenna 1 of 1
+   PASS  grid 11 of 11; parasitics 3 of 3; electrical 19 of 19
+   PASS  crossings 7 of 7; slack 36 of 36; corners 12 of 12; clocks 13 of 13
+   PASS  constrained 19 of 19; exceptions 3 of 3; sdc 22 of 22
+   PASS  equiv 6 of 6; mutants 2 of 2; macros 19 of 19; gatesim 20 of 20
+   PASS  frozen 5 of 5 (ports, pins, pin order, outline, placement, with
+         the goals on cells_added, cells_moved and cells_removed)
+   PASS  power 5 of 5; ir 2 of 2; rtl 7 of 7; lvs 25 of 25
+   OPEN  routing 5 of 6 items passed (the tool row)
+
+Its DRC (partitions ``extra0`` and ``extra4`` on one core each since about
+05:24) had not ended. The frozen item's figures are written to its
+report only at the run's end, so they are not copied here.
+
 Status at this record's commit
 ------------------------------
 
-Written at 05:00, 5 h 56 min into the run. The release's DRC (its
-extra-rule partitions ``extra0`` and ``extra4`` each on one core since
-about 03:55), the ECO's GDS fill, the ECO's full sign-off, and the
-project's checks on both databases had not ended. The ECO's sign-off
-starts once its GDS exists; on run r25 its DRC alone ran over three hours,
-so it cannot end before this session does.
+Written at 06:30, 7 h 26 min into the run, shortly before the session's
+end stops it. Neither sign-off has a verdict: each waits on its DRC's
+single-core extra-rule partitions. The project's checks on both databases,
+which ``make signoff`` runs after both sign-offs, had not begun. Every item
+of both sign-offs that ended passed, with routing open on its tool row
+alone, and both databases equal run r19's and run r25's.
+
+Since the flow's stages are done and stamped in this checkout's build
+folder, ``make signoff`` run again in the same checkout redoes only the two
+sign-offs (each empties its folder first) and the checks, about four to
+five hours on this machine as it is now.

@@ -101,8 +101,13 @@ had rebuilt release 1.1 with every database equal to run r19's (route hash
 its GDS equal record for record but for the dates, in 4 h 24 min (run r18:
 1 h 44 min; the machine is about 2.5 times slower than it was then); the
 release's full sign-off had passed every item that had ended but the tool
-row (LVS 25 of 25 included; DRC running), and the ECO's final database
-equalled run r25's (SHA-1 `ed033af2e44b967525ec`), its GDS being filled. The whole target takes longer on this machine as it is now than
+row (LVS 25 of 25 included; DRC running), the ECO's final database
+equalled run r25's (SHA-1 `ed033af2e44b967525ec`), and the ECO's full
+sign-off had passed every item that had ended (frozen 5 of 5, electrical,
+slack, clocks, IR, LVS among them) with routing open on its tool row. Both
+sign-offs were still waiting on their DRC's single-core extra-rule
+partitions when the session's end stopped the run, so neither has a
+verdict and the project's checks did not run. The whole target takes longer on this machine as it is now than
 a session lasts, so release 1.2 is not declared. Run r25 (commit 705c273
 on run r19's database, from the working tree) is the ECO's last complete
 layout: its full signoff run passed every item that ended, with routing
