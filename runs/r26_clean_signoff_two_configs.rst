@@ -101,7 +101,7 @@ run's log):
 
 The routing item is the tool row of ``signoff/pending``, tried again with
 signoff 1.6d: same result. The DRC (main rules, density and the extra-rule
-partitions) was still running at 06:28: every partition had written its
+partitions) was still running at 06:26: every partition had written its
 report but ``extra0``, which had run on one core since 03:54 (``extra4``,
 the other long one, ended at 05:53).
 
@@ -157,7 +157,7 @@ ECO sign-off
 ------------
 
 ``signoff run signoff/baq_chip_eco1.toml --record`` started at about 04:59,
-once the ECO's GDS existed. Items that had ended at 06:28 (from the run's
+once the ECO's GDS existed. Items that had ended at 06:26 (from the run's
 log):
 
 .. code-block:: text
@@ -180,7 +180,7 @@ report only at the run's end, so they are not copied here.
 Status at this record's commit
 ------------------------------
 
-Written at 06:30, 7 h 26 min into the run, shortly before the session's
+Written at 06:27, 7 h 23 min into the run, shortly before the session's
 end stops it. Neither sign-off has a verdict: each waits on its DRC's
 single-core extra-rule partitions. The project's checks on both databases,
 which ``make signoff`` runs after both sign-offs, had not begun. Every item
