@@ -332,6 +332,17 @@ database of run r25, commit 705c273, unless named):
   misses on data nets met on the way: a ninth load on ``net16412`` (run
   r21, mended in c164ca5) and 338 fF on ``sample_i[5]`` (run r23, mended in
   705c273).
+  The ECO's skew (0.582 ns in shift, 0.551 ns in ``func``, against the
+  release's 0.552 and 0.535 ns) was traced by ``make eco1-clock-arrivals``
+  on run r26's release and ECO databases (record r26): no new flop sets
+  either end. The earliest register (``path_metric[54]`` of lane H's ACS
+  array) comes 29 ps earlier because the ECO routes all 274 trunk nets
+  again, which cut two trunk stages' delay (``clkbuf_0_clk_core_in`` by
+  17.7 ps, ``clkbuf_leaf_2_clk_core_in`` by 11.2 ps); the latest shift
+  register moved 1 ps, and the leaf that took three new loads 16 ps later,
+  still 42 ps before the latest. A weakness stands: the trunk's second
+  route is not held to the release's arrivals, so an ECO can move the skew
+  by tens of picoseconds, and 18 ps of the 0.6 ns limit are left in shift.
 - E3: the lock item passed on the patched tree in run r20 and in the full
   signoff run of r25. The pending row ``baq_chip_eco1:routing:top_layer``
   was honoured (item OPEN).

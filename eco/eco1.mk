@@ -173,3 +173,11 @@ eco1-scan-check-final:
 	$(OPENROAD) -no_init -exit $(ECO1_SCAN_DIR)/baq_chip_final.tcl > $(ECO1_SCAN_DIR)/baq_chip_final.log 2>&1
 	$(PYTHON) $(PROJECT_DIR)/scripts/scan_shift.py --chains $(ECO1_RESULTS)/scan_chains.json \
 	  --netlist $(ECO1_SCAN_DIR)/baq_chip_final.v --work $(ECO1_SCAN_DIR)/shift_final
+
+# An analysis, not a check: the register clock arrivals of the release's and the ECO's final databases, mode by
+# mode, and the clock stages whose delay changed on the paths of the ECO's earliest and latest registers
+# (scripts/clock_arrival_diff.py). It judges nothing; make clock-tree judges the ECO's tree.
+.PHONY: eco1-clock-arrivals
+eco1-clock-arrivals:
+	$(PYTHON) $(PROJECT_DIR)/scripts/clock_arrival_diff.py --before $(RESULTS_DIR)/6_final.odb \
+	  --after $(ECO1_RESULTS)/6_final.odb --work build/checks/eco1_clock_arrivals
