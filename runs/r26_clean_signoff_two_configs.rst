@@ -8,8 +8,12 @@ nothing else running on the machine. It builds release 1.1's database by
 the frozen flow, runs its full sign-off and checks, and beside them the
 first ECO (release 1.2) on that database, its full sign-off and checks.
 
-This record is written while the run goes on; each section says what had
-ended at its commit.
+The target was stopped by the session's end at about 07:00, with both
+sign-offs waiting on their DRC, and run again at 07:19 the next day in the
+same checkout and build folder, where both sign-offs ended with their
+verdicts and the project's checks ran after them (section "Second
+invocation"). Sections up to "ECO
+sign-off" describe the first invocation.
 
 Release 1.1 rebuilt
 -------------------
@@ -177,17 +181,110 @@ Its DRC (partitions ``extra0`` and ``extra4`` on one core each since about
 05:24) had not ended. The frozen item's figures are written to its
 report only at the run's end, so they are not copied here.
 
-Status at this record's commit
-------------------------------
 
-Written at 06:27, 7 h 23 min into the run, shortly before the session's
-end stops it. Neither sign-off has a verdict: each waits on its DRC's
-single-core extra-rule partitions. The project's checks on both databases,
-which ``make signoff`` runs after both sign-offs, had not begun. Every item
-of both sign-offs that ended passed, with routing open on its tool row
-alone, and both databases equal run r19's and run r25's.
+Second invocation
+-----------------
 
-Since the flow's stages are done and stamped in this checkout's build
-folder, ``make signoff`` run again in the same checkout redoes only the two
-sign-offs (each empties its folder first) and the checks, about four to
-five hours on this machine as it is now.
+Before the first invocation was stopped, every flow stage of both
+configurations had ended and been stamped (the stamps hold each stage's
+inputs by content). ``make signoff`` was run again at 07:19 in the same
+checkout of 287f158 and build folder, on the same 8 threads, with nothing
+else from the flow on the machine. What it redid, from its log:
+
+- ``make route``, ``make gds``, ``make eco1-layout`` and ``make
+  eco1-gds``: nothing to be done (every stage of both configurations
+  skipped).
+- ``make eco-tree``, which always writes the patched tree afresh, and so
+  the patched RTL's synthesis (5 s); its netlist equals the first
+  invocation's and run r25's but for the source-path attributes (read with
+  every ``src`` line left out: no difference against run r25's).
+- Both full sign-offs, each of which empties its folder first:
+  ``signoff run signoff/baq_chip.toml --record`` from 07:19 and
+  ``signoff run signoff/baq_chip_eco1.toml --record`` from 07:21, side by
+  side.
+- The project's checks on both databases, after both sign-offs.
+
+The databases that both sign-offs judged are therefore those of the first
+invocation: release 1.1's equal to run r19's, the ECO's equal to run
+r25's (SHA-1 above).
+
+Verdicts
+~~~~~~~~
+
+.. code-block:: text
+
+   SIGNOFF OPEN baq_chip (not signed off): 28 passed; open: routing;
+     not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN baq_chip_eco1 (not signed off): 29 passed; open: routing;
+     not applicable: rebuilt, levels, faults, record
+
+In both, ``routing`` is open on ``top_layer`` alone (``62 nets above
+Metal5: clk_core on TopMetal2 at 390.000 105.000 um, ...``), the tool row
+of ``signoff/pending`` under each name; its other five items pass (0 opens
+of 69,042 signal nets on the ECO, 0 rule violations, 0 shorts). Every
+other item passed. The release's sign-off ended at 11:48 (DRC 16,137 s),
+the ECO's at 11:47 (DRC 15,971 s); in each the DRC ran the deck's main and
+extra rules with density (863 rules, 0 violations; 1,061 Pad.fR markers
+where the kit's bond pads meet their I/O cells, inside black boxes, not
+counted), and its single-core partition ``extra0`` alone took about four
+hours.
+
+The ECO's frozen item (``build/signoff/baq_chip_eco1/report.json``):
+
+.. code-block:: text
+
+   pass ports : 0 changes
+   pass pins : 0 changes
+   pass pin_order : 0 changes
+   pass outline : 0 changes
+   pass placement : 0 changes
+   figures: cells_added 59, cells_removed 0, cells_resized 0,
+            cells_moved 0, nets_rerouted 252
+   goals: cells_added 59 (at least 56, at most 68)
+          cells_moved 0 (at most 0); cells_removed 0 (at most 0)
+
+signoff counts 59 added cells: the edit's 56 and the scan hold round's 3
+delay cells. It does not count the 12 antenna diodes or fill, which its
+frozen item compares without; the database holds 69,920 placed cells
+against the release's 69,849 (71 more: 56 + 12 + 3).
+
+ECO clock arrivals against the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's skew (0.582 ns in shift against the release's 0.552 ns) was
+traced on this run's two final databases with ``make eco1-clock-arrivals``
+(``scripts/clock_arrival_diff.py``, new; the clock-tree check's measure:
+slow corner, each database's SPEF, derates 1.0, from the clock's pad), run
+from commit 7bb6543 during the second invocation's sign-offs. Its output,
+shortened:
+
+.. code-block:: text
+
+   func before: 6531 registers, earliest 2.565 ns at u_lane_h.u_tcq_i.u_acs_array.path_metric[54]$_SDFF_PP0_/CLK,
+     latest 3.100 ns at u_lane_h.u_tcq_i.u_traceback.fetch_first$_DFF_PN0_/CLK, skew 0.535 ns
+   func after: 6531 registers, earliest 2.536 ns at (the same), latest 3.087 ns at (the same), skew 0.551 ns
+   func: common registers moved -49.4 to -6.7 ps (median -20.2 ps)
+   func: clock path of ...path_metric[54]$_SDFF_PP0_/CLK: 2.703 ns before, 2.676 ns after
+   func:   stage clkbuf_0_clk_core_in/X: 0.308 -> 0.291 ns (-17.7 ps)
+   func:   stage clkbuf_leaf_2_clk_core_in/X: 0.206 -> 0.195 ns (-11.2 ps)
+   shift before: 7738 registers, earliest 2.565 ns at ...path_metric[54]..., latest 3.117 ns at
+     u_lane_h.u_sample_capture.allocate_line[4]$_DFFE_PN0P_/CLK, skew 0.552 ns
+   shift after: 7746 registers, earliest 2.536 ns, latest 3.118 ns (the same registers), skew 0.582 ns
+   shift: 8 registers only after, arrivals 2.907 to 3.076 ns
+   shift: common registers moved -49.4 to +17.1 ps (median -20.2 ps)
+   shift:   leaf clknet_leaf_89_sample_clock_regs: 4 registers moved +16.1 ps
+
+The eight new flops lie inside the release's spread. The earliest register
+came 29 ps earlier because the ECO routes all 274 trunk nets again (as the
+release's own ECO rounds do) and two trunk stages on its path became
+faster; lane H's gated trellis clocks moved most (-49 ps). The leaf that
+took three new loads moved 16 ps later. The trunk's second route is thus
+not held to the release's arrivals; this stands as a weakness in the design
+review (row E2).
+
+CI
+~~
+
+``.ci/run`` on a clean clone of commit 7bb6543 with an empty HOME, started
+at 09:05 beside this run's DRC partitions: 17 passed, 0 failed, 1784 s
+(placement 1,099 s of it).
