@@ -1370,16 +1370,23 @@ Open items
 
 The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
-paragraph and targets table give the state of the latest runs. Run r18,
-``make signoff`` from a clean checkout of commit 9c8cab8, ended SIGNOFF
-OPEN with only signoff's signal-layer item open, and every project check
-passing; the hand-off views were written from its database and read back
-by ``make handoff-check`` (7 of 7). Release 1.0 (commit 79986b4, run r13)
-is the last declared release; the figures of this manual that name run
-r13 have not been taken again from r18, except where a row names r18.
-Open at run r18:
+paragraph and targets table give the state of the latest runs. Release 1.2
+(the first ECO on release 1.1's database, commit 287f158) is the declared
+release that these views describe. Run r26, ``make signoff`` from a clean
+checkout of 287f158 with an empty build folder (stopped once by the end of
+a session and run again in the same folder, which redid only the two
+sign-offs and the checks), ended SIGNOFF OPEN for both ``baq_chip`` and
+``baq_chip_eco1`` with only signoff's signal-layer item open in each.
+Every project check passed on both databases, and the hand-off views were
+written from the ECO's database and read back by ``make handoff-check``
+(9 of 9). The figures of this manual that name run r13 or r18 are
+those of release 1.0 or 1.1 and were not taken again on release 1.2's
+database, except where the README's tables give release 1.2's. Open at
+run r26:
 
-- signoff's signal-layer item, which counts the bond pad ports (tool row;
-  ``make signal-layers`` stands in, PASS on r18);
+- signoff's signal-layer item under both names, which counts the bond pad
+  ports (tool rows; ``make signal-layers`` stands in);
 - the crossing goal: 136 nets cross a macro at placement with a detour
-  over 100 um, against the goal of none.
+  over 100 um, against the goal of none;
+- the ECO's clock skew of 0.582 ns in shift (limit 0.6 ns; release 1.1:
+  0.552 ns), which the trunk's second route raised (design review, row E2).

@@ -10,9 +10,9 @@ first ECO (release 1.2) on that database, its full sign-off and checks.
 
 The target was stopped by the session's end at about 07:00, with both
 sign-offs waiting on their DRC, and run again at 07:19 the next day in the
-same checkout and build folder, where both sign-offs ended with their
-verdicts and the project's checks ran after them (section "Second
-invocation"). Sections up to "ECO
+same checkout and build folder, where both sign-offs ended SIGNOFF OPEN
+with only their tool rows open and every project check passed; make
+exited 0 at 12:58 (section "Second invocation"). Sections up to "ECO
 sign-off" describe the first invocation.
 
 Release 1.1 rebuilt
@@ -288,3 +288,136 @@ CI
 ``.ci/run`` on a clean clone of commit 7bb6543 with an empty HOME, started
 at 09:05 beside this run's DRC partitions: 17 passed, 0 failed, 1784 s
 (placement 1,099 s of it).
+
+Project checks
+~~~~~~~~~~~~~~
+
+Run by ``make signoff`` after both sign-offs, from its log. On release
+1.1's database:
+
+.. code-block:: text
+
+   floorplan check: PASS (utilization 0.494 at the floorplan; 136 nets cross a macro with a detour over 100 um)
+   scan shift: PASS, 4 chains, 3934 shift cycles at 40 ns (placed netlist; 0 mismatches)
+   scan shift: PASS, 4 chains, 3934 shift cycles at 40 ns (final netlist; 0 mismatches)
+   PASS fourstate: 0 unknown samples of control outputs in 24000 strobes from 200 to 12200 ns
+   PASS clock-tree: insertion 3.117 ns, skew 0.552 ns, worst of func and shift on 6_final.odb
+   PASS output-window: worst margins 1.011 ns (low) and 1.711 ns (high) to the window -0.5 to 4.0 ns
+   PASS virus-power: virus 133.454 mW, workload 122.193 mW (ratio 1.092) at typical
+   PASS ir-margin: worst 0.836% at 1.25 times the virus power (limit 2.0%)
+   PASS signal-layers: 0 signal nets with wires above Metal5, 62 port pin shapes above Metal5
+
+On the ECO's database (``make eco1-checks``):
+
+.. code-block:: text
+
+   eco1-fill-same: the run gave way to the listed fill cells (357 fill cells, 71 cells added)
+   floorplan check: PASS (140 nets cross a macro with a detour over 100 um; the start layout,
+     release 1.1's final database, has 140 such nets)
+   eco1-floorplan-bad: failed as expected (against the placed layout's 136)
+   gate bench: clip PASS (the patched bench's clip case on the ECO's final netlist)
+   eco-gates-bad: failed as expected (the clip case on release 1.1's netlist: ring read-back)
+   scan shift: PASS, 4 chains of 1936/1936/1937/1937 flops, 3938 shift cycles (final netlist)
+   PASS fourstate: 0 unknown samples of control outputs in 24000 strobes
+   PASS clock-tree: insertion 3.118 ns, skew 0.582 ns (func: 3.087 ns, 0.551 ns)
+   PASS output-window: worst margins 1.011 ns (low) and 1.710 ns (high)
+   PASS virus-power: virus 133.556 mW, workload 122.287 mW (ratio 1.092) at typical
+   PASS ir-margin: worst 0.837% at 1.25 times the virus power (limit 2.0%)
+   PASS signal-layers: 0 signal nets with wires above Metal5, 62 port pin shapes above Metal5
+
+The release's ``report-clocks`` and ``path-compare`` wrote their reports
+(reports, not judged). The log's one ``FAIL`` line is
+``eco1-floorplan-bad``'s expected failure. ``make signoff`` exited 0 at
+12:58:37, 5 h 39 min after the second invocation began.
+
+Hand-off
+~~~~~~~~
+
+In the same checkout after the ECO's sign-off (11:55 to 12:22, beside the
+project's checks): ``make handoff HANDOFF_TREE_TARGET=`` (the patched tree
+as ``make signoff`` had written it), then ``make handoff-check`` and ``make
+handoff-check-bad``, all three exit 0:
+
+.. code-block:: text
+
+   PASS handoff-check timing: func.sdc at 3 corners, one session each, within 10 ps of signoff
+        (worst setup +0.368 ns, hold +0.085 ns)
+   PASS handoff-check shift: shift.sdc at 3 corners, one session each, within 10 ps of signoff
+        (worst setup +1.619 ns, hold +0.086 ns)
+   PASS handoff-check liberty: 6 models read (late and early at 3 corners), 67 pins each
+   PASS handoff-check window: c - d from the late and early models within 10 ps of the output window
+   PASS handoff-check pg-netlist: baq_chip_pg.v linked in OpenROAD, 70101 instances, 140219 supply pins
+   PASS handoff-check lef: baq_chip 2460 x 2460 um, 66 pins
+   PASS handoff-check gds: top cell baq_chip, 2460 x 2460 um, 583 cells, 58 layers
+   PASS handoff-check activity: baq_chip_virus.saif read in OpenROAD, 100.00% of the pins and ports annotated
+   PASS handoff-check ir-maps: ir_VDD.png and ir_VSS.png decoded, summary with both rails
+   handoff-check: 9 passed, 0 failed
+   handoff-check-bad: 0 passed, 9 failed; failed as expected
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Against run r18 (release 1.1), whose figures run r26's release part
+repeats exactly. Sign-off figures from each ``report.json``, project
+figures from the checks above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r18 (release 1.1)
+     - r26, ECO (release 1.2)
+   * - placed cells (signoff, fill out)
+     - 69,849
+     - 69,920 (+56 edit cells, +12 diodes, +3 delay cells)
+   * - registers
+     - 7,738
+     - 7,746
+   * - ``logic_cells`` / ``synth_cells`` (synthesis of each RTL)
+     - 51,906 / 105,655
+     - 51,933 / 105,834
+   * - setup, func, slow
+     - +0.369 ns
+     - +0.368 ns
+   * - setup, shift, slow
+     - +1.620 ns
+     - +1.619 ns
+   * - hold, worst of modes and corners
+     - +0.076 ns (shift, fast)
+     - +0.085 ns (func, fast)
+   * - clock skew, project check, func / shift
+     - 0.535 / 0.552 ns
+     - 0.551 / 0.582 ns
+   * - clock insertion, project check, func / shift
+     - 3.100 / 3.117 ns
+     - 3.087 / 3.118 ns
+   * - clock skew and latency, signoff
+     - 0.549 ns, 3.093 ns
+     - 0.580 ns, 3.074 ns
+   * - clock-pin slew at typical (limit 150 ps)
+     - 143.4 ps
+     - 143.4 ps
+   * - port skew (clk_sample, slow)
+     - 0.350 ns
+     - 0.353 ns
+   * - power on ``test=virus``, typical
+     - 132.62 mW
+     - 132.72 mW
+   * - virus against workload (``make virus-power``)
+     - 133.45 / 122.19 mW
+     - 133.56 / 122.29 mW
+   * - static IR drop, VDD / VSS
+     - 0.669% / 0.627%
+     - 0.670% / 0.627%
+   * - IR at 1.25 times the virus power
+     - 0.836%
+     - 0.837%
+   * - wire length
+     - 2,695,107 um
+     - 2,719,375 um
+   * - DRC (main and extra rules, density)
+     - 0 violations
+     - 0 violations
+   * - LVS
+     - 25 of 25
+     - 25 of 25

@@ -23,4 +23,4 @@ r21,da8504a/2bb2016 (ECO on r19's routed database),"ECO layout, GDS, early signo
 r22,c164ca5 (ECO on r19's routed database; separate build folder),"ECO layout and GDS; early signoff (logic, layout, timing): every item passes but the tool row",+0.367 (signoff),0,+0.086 (signoff),0,not run,51933,,1754.9,2460,"r21 with the fanout rule: one load moved to net16414; electrical 19 of 19; frozen 0 changes, cells_added 59; full signoff with DRC/LVS and the project checks not run; r21's full signoff: FAIL on electrical alone, DRC and LVS pass"
 r23,11ce2e4 (ECO on r19's routed database; 4 threads; separate build folder),"ECO layout and GDS; early signoff: FAIL on capacitance",+0.368 (signoff),0,+0.092 (signoff),0,not run,,,1754.9,2460,"clear_site moved lane H's whole I detector past the survivor memories' east end: floorplan check on the edited database 140 of 140 (r21: 141); the reroute of the sample bits took sample_i[5] to 338 fF (limit 300), electrical 15 of 19"
 r24,11ce2e4 (clean checkout; empty build folder; lock beside it),"make signoff, stopped at 18:35 in the release's ECO shift round",,,,,not run,,,1754.9,2460,"route hash 9d507ad33e1e164d9c0c and the functional and shift rounds' databases equal r19's; stopped by a script meant to stop only its ECO part (it matched the recipe's text); make gds resumed in the same folder wrote r19's 6_final.odb (SHA-1 760a0ede46dc5cbb9fd1); no sign-off or check ran"
-r26,287f158 (clean checkout; empty build folder; lock beside it),"make signoff with both configurations, stopped by the session's end (both sign-offs waiting on DRC)",,,,,in progress,,,1754.9,2460,"release 1.1 rebuilt: route hash 9d507ad33e1e164d9c0c, every ECO round and 6_final.odb (760a0ede46dc5cbb9fd1) equal to r19's, GDS equal to r19's record for record but for dates (scripts/gds_same.py); 4 h 24 min to the GDS (r18: 1 h 44 min); ECO final database equal to r25's (ed033af2e44b967525ec); both sign-offs: every item ended by 06:26 passes but the tool row (ECO: frozen 5 of 5, LVS, IR, slack, electrical); DRC extra-rule partitions still running"
+r26,287f158 (clean checkout; empty build folder; lock beside it),"make signoff with both configurations (SIGNOFF OPEN for both), in two invocations","+0.368 (signoff, ECO)",0,"+0.085 (signoff, ECO)",0 (release),"pass (main and extra rules, both)",51933,1122890,1754.9,2460,"first invocation from an empty folder stopped by the session end with every flow stage done; run again in the same folder: stages skipped, both full sign-offs SIGNOFF OPEN with only routing:top_layer (tool rows) open, ECO frozen 5 of 5 with goals (59 added, 0 moved, 0 removed), every project check passes on both databases, make exit 0; release 1.1 equal to r19 (route hash 9d507ad33e1e164d9c0c, 6_final.odb 760a0ede46dc5cbb9fd1), ECO equal to r25 (ed033af2e44b967525ec); hand-off 9 of 9; release 1.2 declared"

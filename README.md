@@ -18,39 +18,91 @@ buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Release 1.1 is declared: SIGNOFF OPEN, not signed off while signoff's
-tool row stands.** Its design and flow are those of commit 9c8cab8 (RTL
-frozen at be9a534, 4 trellis states); the documents of release 1.1 are
-those of the commit that carries this text. Its figures come from run r18,
-`make signoff` from a clean checkout of 9c8cab8 with an empty build folder
-(exit 0). Run r19 built the same design again from a clean checkout of
-1d9ea45 (the lock copy added, no flow change) with the lock beside it: its
-detailed route wrote the same database hash as r18 (`9d507ad33e1e164d9c0c`)
-and its sign-off gave r18's figures.
+**Release 1.2 is declared: SIGNOFF OPEN, not signed off while signoff's
+tool row stands.** It is release 1.1's routed database with the first ECO
+(input clipping status bits 134 and 135, below). Its design, flow and ECO
+are those of commit 287f158; the documents of release 1.2 are those of the
+commit that carries this text. Its figures come from run r26
+(`runs/r26_clean_signoff_two_configs.rst`): `make signoff` from a clean
+checkout of 287f158 with an empty build folder, on 8 threads.
 
-- The full `signoff run signoff/baq_chip.toml --record` of r18, with the
-  DRC deck's main and extra rules, gave **SIGNOFF OPEN**: 27 passed, open
-  only `baq_chip:routing:top_layer`, the tool row of `signoff/pending`.
-  Setup +0.369 ns, hold +0.076 ns, power 132.62 mW, IR 0.669% (VDD) and
-  0.627% (VSS). Its figures are in `runs/signoff.csv`.
-- `signoff run signoff/baq_chip.toml --release` on r19's database gave
-  **SIGNOFF FAIL**: 29 passed, failed only `routing` (the same
-  `top_layer` item, since a release run takes no pending row). Every other
-  item passed, the lock item included. Its DRC ran the main rules only,
-  since signoff runs the kit's extra rules in a release run only below
-  10,000 cells.
-- Every project check passes on r18's database: floorplan and
-  utilization, scan shift on the placed and the final netlist, four-state,
-  clock tree (skew 0.552 ns, insertion 3.117 ns, both modes), output
-  window, virus against workload power, IR at 1.25 times the virus power,
-  and signal layers.
-- `make handoff` built the hand-off views from r19's database, and `make
-  handoff-check` passed 9 of 9: every view read by its consuming tool, the
-  power-aware netlist linked with its supply pads and counted against the
-  database, the recorder window computed from the Liberty models, and each
-  corner and mode timed in a session of its own against signoff's figures
-  (all twelve equal to the picosecond). `make handoff-check-bad` failed on
-  each of the nine spoilt views.
+Run r26 did not end in one invocation. The first, started at 23:04, built
+every stage of both configurations and was stopped by the session's end
+at about 07:00 while both sign-offs waited on their DRC. `make signoff` run
+again at 07:19 in the same checkout and build folder skipped every flow
+stage (content stamps), wrote the patched tree and its synthesis again
+(same netlist but for source-path attributes), and ran both full
+sign-offs and every project check to their end (make exited 0 at
+12:58). The condition of one invocation from an empty folder is thus met
+only in this split form: on this machine, now about 2.5 times slower than
+for run r18, the whole target takes about 11 to 12 hours, longer than a
+session.
+
+- Release 1.1 came out of run r26 unchanged: route hash
+  `9d507ad33e1e164d9c0c`, every ECO round's database and `6_final.odb`
+  (SHA-1 `760a0ede46dc5cbb9fd1`) byte-equal to run r19's, and the GDS equal
+  to r19's record for record but for dates (`scripts/gds_same.py`). Its
+  full `signoff run signoff/baq_chip.toml --record` gave **SIGNOFF OPEN**,
+  28 passed, open only `baq_chip:routing:top_layer`, with run r18's figures
+  (setup +0.369 ns, hold +0.076 ns, power 132.62 mW, IR 0.669%).
+- The ECO's database equals run r25's (SHA-1 `ed033af2e44b967525ec`). Its
+  full `signoff run signoff/baq_chip_eco1.toml --record` gave **SIGNOFF
+  OPEN**, 29 passed, open only `baq_chip_eco1:routing:top_layer`; the
+  frozen item passed 5 of 5 (ports, pins, pin order, outline, placement:
+  0 changes) with its goals (59 cells added against 56 to 68, 0 moved, 0
+  removed). Figures in `runs/signoff.csv`.
+- Every project check passed on both databases: floorplan and crossings,
+  scan shift on the final netlist (and on the placed one for the release), four-state, clock tree in both modes,
+  output window, virus against workload power, IR at 1.25 times the virus
+  power and signal layers; on the ECO also the fill list, the clip case on
+  its final netlist (and its failure on the release's) and the floorplan
+  check's bad case.
+- CI (`.ci/run`) passed 17 of 17 steps on a clean checkout of commit
+  7bb6543 with an empty HOME, in 1784 s, beside run r26's DRC. Commit
+  e385c88 then made `.ci/run` install missing Debian packages and numpy,
+  a step that installs nothing on this machine.
+- `make handoff` built release 1.2's views in run r26's checkout after
+  its sign-offs (with `HANDOFF_TREE_TARGET=` empty, since `make signoff`
+  had just written the patched tree): `make handoff-check` passed 9 of 9
+  (every view read by its consuming tool, each corner and mode timed in a
+  session of its own within 10 ps of signoff's figures, the virus SAIF
+  annotating 100% of pins), and `make handoff-check-bad` failed on each of
+  the nine spoilt views.
+
+Release 1.2 against release 1.1 (both from run r26; release 1.1's equal
+run r18's):
+
+| Figure | Release 1.1 | Release 1.2 (ECO) |
+|---|---|---|
+| placed cells (fill out) | 69,849 | 69,920 (56 edit cells, 12 diodes, 3 delay cells) |
+| registers | 7,738 | 7,746 |
+| setup, func, slow | +0.369 ns | +0.368 ns |
+| hold, every mode and corner | +0.076 ns | +0.085 ns |
+| clock skew, project check (func / shift) | 0.535 / 0.552 ns | 0.551 / 0.582 ns |
+| clock insertion, project check (func / shift) | 3.100 / 3.117 ns | 3.087 / 3.118 ns |
+| clock skew and latency, signoff's measure | 0.549 ns, 3.093 ns | 0.580 ns, 3.074 ns |
+| clock-pin slew at typical (150 ps) | 143.4 ps | 143.4 ps |
+| port skew | 0.350 ns | 0.353 ns |
+| power on `test=virus` (typical) | 132.62 mW | 132.72 mW |
+| static IR drop, VDD / VSS | 0.669% / 0.627% | 0.670% / 0.627% |
+| DRC (main and extra rules, density) | clean | clean |
+| LVS | 25 of 25 | 25 of 25 |
+
+The skew rose because the ECO routes the clock trunk's 274 nets again,
+which made two trunk stages faster and lane H's trellis clocks earlier;
+no new flop sets either end (`make eco1-clock-arrivals`, design review
+row E2). 18 ps of the 0.6 ns limit are left in shift.
+
+Release 1.1 (run r18, `make signoff` from a clean checkout of 9c8cab8,
+RTL frozen at be9a534) stays the base of every ECO: `make gds` rebuilds
+its database. Changes from release 1.0 (commit 79986b4, run r13) to 1.1:
+
+| Figure | Release 1.0 (r13) | Release 1.1 (r18) |
+|---|---|---|
+| setup, func, slow | -0.126 ns | +0.369 ns |
+| hold, every mode and corner | +0.009 ns | +0.076 ns |
+| clock skew, shift | 0.763 ns | 0.552 ns |
+| clock-pin slew at typical, signoff's clocks check (150 ps) | pass (figure not recorded) | pass, 143.4 ps |
 
 The utilization of 49.4% lies below the 53% that the core was sized for.
 Run r04 derived the core from the netlist of the frozen RTL (run r03:
@@ -65,59 +117,27 @@ cell area (51,939 logic cells, 954,776 um2), so the same outline now holds
 for 53% would measure 1,719.36 x 1,719.90 um, and the die would shrink
 only to 2,425 um, which the pad ring then sets.
 
-Changes since release 1.0 (commit 79986b4, run r13, where setup missed
-by 0.126 ns and the project's shift skew check by 0.163 ns):
-
-| Figure | Release 1.0 (r13) | Release 1.1 (r18) |
-|---|---|---|
-| setup, func, slow | -0.126 ns | +0.369 ns |
-| hold, every mode and corner | +0.009 ns | +0.076 ns |
-| clock skew, shift | 0.763 ns | 0.552 ns |
-| clock-pin slew at typical, signoff's clocks check (150 ps) | pass (figure not recorded) | pass, 143.4 ps |
-
-The ECO on the routed database became three rounds: the functional round,
-the shift round (clock multiplexer taps, buffers at the slow clock pins
-alone, shift hold at the scan and sample port data pins) and a final hold
-round on the routed wires (runs r14 to r17).
-
 What is open, and why:
 
-- **Signal layers** (`routing:top_layer`): the item counts the chip's own
-  62 bond pad ports on TopMetal2 as signal shapes, so it cannot pass for a
-  padded chip. Its pending row starts with 'tool:', and `make
-  signal-layers` stands in (no signal wire above Metal5, run r18). Tried
-  again with signoff 1.6d on r19: same result. The chip is therefore not
-  signed off, and `--release` fails on this item alone.
+- **Signal layers** (`routing:top_layer`, both names): the item counts the
+  chip's own 62 bond pad ports on TopMetal2 as signal shapes, so it cannot
+  pass for a padded chip. Its pending rows start with 'tool:', and `make
+  signal-layers` stands in (no signal wire above Metal5; runs r18 and
+  r26). Tried again with signoff 1.6d on r26: same result. Neither release
+  is therefore signed off, and `--release` fails on this item alone.
 - **Goals**: macro crossings at placement stand at 136 nets against the
   goal of none (held by the floorplan check so that they cannot grow). Run
   r18's record lists them by macro and kind.
+- **ECO weaknesses** (design review, rows E2 and E4): the leaf rule reads
+  clock-pin slew at 10 ps resolution and does not predict it after the new
+  load, and has no leaf-buffer fallback (the script stops instead); the
+  trunk's second route is not held to the release's arrivals.
+- **One-invocation run**: see above; the whole target takes longer than a
+  session on this machine as it is now.
+- `make eco1-floorplan` rebuilds the flow settings when pointed at another
+  checkout's build folder (not an issue inside one checkout).
 
-**Release 1.2 (first ECO, input clipping status bits 134 and 135): built
-on release 1.1's database, not declared.** Run r26 (`runs/r26_clean_signoff_two_configs.rst`)
-is `make signoff` from a clean checkout of commit 287f158 with an empty
-build folder and both configurations, started at 23:04. At this commit it
-had rebuilt release 1.1 with every database equal to run r19's (route hash
-`9d507ad33e1e164d9c0c`, final database SHA-1 `760a0ede46dc5cbb9fd1`) and
-its GDS equal record for record but for the dates, in 4 h 24 min (run r18:
-1 h 44 min; the machine is about 2.5 times slower than it was then); the
-release's full sign-off had passed every item that had ended but the tool
-row (LVS 25 of 25 included; DRC running), the ECO's final database
-equalled run r25's (SHA-1 `ed033af2e44b967525ec`), and the ECO's full
-sign-off had passed every item that had ended (frozen 5 of 5, electrical,
-slack, clocks, IR, LVS among them) with routing open on its tool row. Both
-sign-offs were still waiting on their DRC's single-core extra-rule
-partitions when the session's end stopped the run, so neither has a
-verdict and the project's checks did not run. The whole target takes longer on this machine as it is now than
-a session lasts, so release 1.2 is not declared. Run r25 (commit 705c273
-on run r19's database, from the working tree) is the ECO's last complete
-layout: its full signoff run passed every item that ended, with routing
-open on its tool row, but its DRC had not ended when that session stopped.
-
-CI (`.ci/run`, which calls `make ci`) passed 17 of 17 steps on a clean
-checkout of commit 6be0d2b with an empty HOME, in 1904 s, beside run r25's
-sign-off and run r24's resumed GDS on the same machine.
-
-## First ECO (release 1.2, in progress)
+## First ECO (release 1.2)
 
 The first ECO adds the input clipping status bits `h_clip` (ring bit 134)
 and `v_clip` (bit 135), sticky flags of a full-scale sample taken into a
@@ -132,101 +152,59 @@ the frozen RTL and scripts still rebuild the release:
 - `eco/clip_status.tcl` adds the 56 cells of the patched RTL (8 scan flops
   and 48 gates) in free sites beside the logic that they join, on clock
   leaves chosen by rule, in the chains by a balanced assignment, and routes
-  only the changed nets. `eco/clip_scan_hold.tcl` mends shift hold at the
-  stitched scan inputs. `make eco1` runs the ECO on a built release, and
-  `make signoff` runs it beside the release's sign-off.
+  only the changed nets with the trunk's. `eco/clip_scan_hold.tcl` mends
+  shift hold at the stitched scan inputs (3 delay cells). The 357 fill
+  cells that gave way are listed in `eco/fill_given_way.txt`, since
+  signoff's frozen item compares netlists without fill. `make eco1` runs
+  the ECO on a built release, and `make signoff` runs it beside the
+  release's sign-off.
 - `signoff/baq_chip_eco1.toml` includes the locked limits of its name and
   freezes ports, pins, pin order, outline and placement against the
-  released database.
+  released database, with goals on cells added, moved and removed.
+- The runs that built it: r20 (patch), r21 to r23 (layout; a ninth load
+  and a macro crossing mended), r25 (per-gate siting, the database that
+  r26 rebuilt), r24 and r26 (`make signoff` from clean checkouts).
 
-Status at this commit (run r25, `runs/r25_eco1_per_gate_siting.rst`; runs
-r21 to r24 before it):
-
-- Run r21 (the first complete ECO database) failed signoff's electrical
-  item on a ninth load (mended in c164ca5, run r22) and the floorplan
-  check on one new macro crossing (lane H's I detector south of the
-  survivor memories read `sample_i[7]`, whose loads all lie north).
-- Run r23 (commit 11ce2e4, `clear_site`) moved that detector past the
-  memories' east end: the floorplan check passed (140 of 140), but the
-  reroute of the sample bits took `sample_i[5]` to 338 fF against 300.
-- Run r25 (commit 705c273) sites each detector gate by itself, so only the
-  gate that reads bit 7 of I (the sign term, now bit 7 against bit 0)
-  stands past the memories' end. The edit added 56 cells and 12 antenna
-  diodes and routed 401 nets with 0 router violations; the scan-hold round
-  added 3 delay cells; 357 fill cells gave way (`eco/fill_given_way.txt`,
-  written from this run).
-- The full `signoff run signoff/baq_chip_eco1.toml --record` on r25,
-  started at 19:10: every item that had ended at this commit passed (lock,
-  design, bench, coverage, mutants, gate simulation, equivalence, frozen,
-  electrical 19 of 19, slack 36 of 36, clocks, power, IR, LVS 25 of 25,
-  rtl); routing is open on its tool row; DRC had not ended.
-- Project checks on r25's database: floorplan (140 crossings, as the
-  release's final database), clip case on the final netlist (and its
-  failure on the release's), scan shift on the final netlist, four-state,
-  clock tree (skew 0.582 ns, insertion 3.118 ns), output window (1.011 and
-  1.710 ns), virus power (133.6 against 122.3 mW, patched bench) and
-  signal layers pass; IR at 1.25 times the virus power waits for the
-  full run's report. `eco1-fill-same` failed against
-  r21's list and passes against the list now committed from r25.
-- Run r24, `make signoff` from a clean checkout of 11ce2e4, rebuilt release
-  1.1 through detailed route and the functional and shift ECO rounds with
-  databases equal to run r19's byte for byte (route hash
-  `9d507ad33e1e164d9c0c`), and was then stopped at 18:35 by a script of
-  this session meant to stop only its ECO part (it matched the recipe's
-  own text); no sign-off or check of r24 ran. `make gds`, started again in the same
-  checkout and build folder, redid those rounds and wrote the release's
-  final database with run r19's SHA-1 (`760a0ede46dc5cbb9fd1`).
-- signoff's frozen item compares netlists without fill, so the fill cells
-  that gave way are listed in `eco/fill_given_way.txt` and not under
-  `frozen.except`, where a name that matches no change fails.
-
-`make handoff` now builds the views from the ECO's database (release 1.2)
-and its signoff output; tried on run r21's database, `make handoff-check`
-passed 9 of 9 and `make handoff-check-bad` failed on each of the nine
-spoilt views. It has not been run on r25's database. Release 1.1's views
-come from `make handoff HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip
-HANDOFF_TREE=. HANDOFF_TREE_TARGET=`.
-
-Open for release 1.2: `make signoff` from a clean checkout with both
-configurations to its end. Run r26 shows that on this machine as it is now
-the target takes about nine to ten hours (4 h 24 min to the release's GDS,
-then the ECO's layout and its sign-off, whose DRC runs its extra rules on
-one core for about three hours), longer than a session; the hand-off from
-the declared database.
+`make handoff` builds the views from the ECO's database (release 1.2) and
+its signoff output. Release 1.1's views come from `make handoff
+HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=.
+HANDOFF_TREE_TARGET=`.
 
 ## Targets
 
-Figures come from run r18 (commit 9c8cab8; `make signoff` from a clean
-checkout: the full `signoff run --record` and the project's checks on its
-final database) unless a row names another run.
+Release 1.1's figures come from run r18 (commit 9c8cab8; `make signoff`
+from a clean checkout: the full `signoff run --record` and the project's
+checks on its final database); run r26 gave the same. Release 1.2's come
+from run r26 (commit 287f158): the ECO's full `signoff run --record` and
+the project's checks on its final database (`make eco1-checks`).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Release 1.1 (r18) | Release 1.2 (r26) |
 |---|---|---|---|
-| throughput per lane | 120 MS/s | 120.03 MS/s (`bench_lane_msps`) | r18 |
-| bench, coverage, mutants, gatesim | pass | pass (lines and branches 100%, mutants 96.7%) | r18 |
-| cells | nearest 33,000 with 4 to 8 states | 51,906 logic cells without the synthesis buffers (signoff's `logic_cells`; 105,655 cells in the synthesized netlist, `synth_cells`), 4 states | r18 |
-| core utilization | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | r18 (`make check-floorplan`) |
-| macro crossings at placement | none, or a short list | 136 nets (ratchet in the floorplan check) | r18 |
-| core clock setup, slow corner | met at 8.33 ns | met (+0.369 ns) | r18 |
-| hold, every mode and corner | met | met (worst +0.076 ns) | r18 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | r18 |
-| clock-pin slew at typical | 150 ps | 143.4 ps | r18 |
-| port registers against the clock mean | signoff's clocks check | pass (port skew 0.350 ns) | r18 |
-| clock insertion, skew (both modes) | 3.5 ns, 0.6 ns | 3.117 ns; 0.552 ns (shift), 0.535 ns (func) | r18 (`make clock-tree`) |
-| route overflow | 0 | 0 (global route, every layer) | r18 |
-| routing rules, opens, shorts | none | none (0 router violations) | r18 |
-| signal layers | Metal1 to Metal5 | no signal wire above Metal5 (`make signal-layers`); signoff's item counts the bond pad ports (tool row) | r18 |
-| antenna | none | none | r18 |
-| DRC with density | clean, no waiver | clean: main and extra rules with density; 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | r18 |
-| LVS | clean | clean (25 of 25) | r18 |
-| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | r18 |
-| power on `test=virus` | reported | 132.6 mW (typical) | r18 |
-| virus power above workload | virus > workload | 133.5 mW against 122.2 mW (`make virus-power`, ratio 1.092) | r18 |
-| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | r18 |
-| static IR drop at 1.25 x virus power | 2% (24 mV) | 0.836% worst | r18 (`make ir-margin`) |
-| output window c - d, every corner | -0.5 to 4.0 ns | margins 1.011 ns and 1.711 ns | r18 (`make output-window`) |
-| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | r18 |
-| four-state outputs after reset | no X | pass | r18 (`make fourstate`) |
+| throughput per lane (`bench_lane_msps`) | 120 MS/s | 120.03 MS/s | 120.03 MS/s |
+| bench, coverage, mutants, gatesim | pass | pass (lines and branches 100%, mutants 96.7%) | pass (the same; clip case included) |
+| cells | nearest 33,000 with 4 to 8 states | 51,906 logic cells without the synthesis buffers (signoff's `logic_cells`; 105,655 cells in the synthesized netlist, `synth_cells`), 4 states | 51,933 and 105,834 in the patched RTL's synthesis, which only the equivalence reads; the layout is release 1.1's with 71 cells added |
+| core utilization (`make check-floorplan`) | 53% | 49.4% in the outline frozen with the RTL (the goal `die_area_um2` holds it) | 49.4% (the release's outline and rows; `make eco1-floorplan`) |
+| macro crossings | none, or a short list | 136 nets at placement (ratchet in the floorplan check) | 140 nets with a detour over 100 um in the final database, as many as release 1.1's final database (`make eco1-floorplan` fails on any new one) |
+| core clock setup, slow corner | met at 8.33 ns | met (+0.369 ns) | met (+0.368 ns) |
+| hold, every mode and corner | met | met (worst +0.076 ns) | met (worst +0.085 ns) |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | pass |
+| clock-pin slew at typical | 150 ps | 143.4 ps | 143.4 ps |
+| port registers against the clock mean | signoff's clocks check | pass (port skew 0.350 ns) | pass (0.353 ns) |
+| clock insertion, skew, both modes (`make clock-tree`) | 3.5 ns, 0.6 ns | 3.117 ns; 0.552 ns (shift), 0.535 ns (func) | 3.118 ns; 0.582 ns (shift), 0.551 ns (func) |
+| route overflow | 0 | 0 (global route, every layer) | not measured: only the changed nets are routed, incrementally |
+| routing rules, opens, shorts | none | none (0 router violations) | none (0 router violations, 0 opens) |
+| signal layers (`make signal-layers`) | Metal1 to Metal5 | no signal wire above Metal5; signoff's item counts the bond pad ports (tool row) | the same |
+| antenna | none | none | none |
+| DRC with density | clean, no waiver | clean: main and extra rules with density; 1,061 Pad.fR markers where the kit's bond pads meet their I/O cells are noted and not counted by signoff | clean (the same) |
+| LVS | clean | clean (25 of 25) | clean (25 of 25) |
+| RTL against the final netlist | equal | pass (28,346 of 28,348 compare points proved, 2 on 20,000 random cycles) | pass (28,371 of 28,372 proved, 1 on random cycles) |
+| power on `test=virus` | reported | 132.6 mW (typical) | 132.7 mW (typical) |
+| virus power above workload (`make virus-power`) | virus > workload | 133.5 mW against 122.2 mW (ratio 1.092) | 133.6 mW against 122.3 mW (ratio 1.092, patched bench) |
+| static IR drop at the virus power | 1.6% | 0.669% VDD (8.03 mV), 0.627% VSS (7.52 mV) | 0.670% VDD (8.04 mV), 0.627% VSS (7.53 mV) |
+| static IR drop at 1.25 x virus power (`make ir-margin`) | 2% (24 mV) | 0.836% worst | 0.837% worst |
+| output window c - d, every corner (`make output-window`) | -0.5 to 4.0 ns | margins 1.011 ns and 1.711 ns | margins 1.011 ns and 1.710 ns |
+| scan shift, four chains | pass | 1,935/1,935/1,934/1,934 flops, pass on the placed and the final netlist | 1,936/1,936/1,937/1,937 flops, pass on the final netlist (`make eco1-scan-check-final`) |
+| four-state outputs after reset (`make fourstate`) | no X | pass | pass (the patch's RTL hunks) |
 
 ## Use
 
@@ -245,8 +223,8 @@ and is not committed.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
-| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; the release part took 1 h 44 min to the GDS and 1 h 46 min of sign-off on 8 threads in run r18 (unloaded) and 4 h 24 min to the GDS in run r26 on the same machine since slowed; the whole target has not yet run to its end (run r24 was stopped; run r26 had not ended at this commit) |
-| `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it |
+| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; stages are stamped by content, so a second call in the same build folder redoes only the sign-offs and checks. Run r26 on 8 threads: 4 h 24 min to the release's GDS, then about 5 h 40 min of the two sign-offs side by side (each DRC about 4 h 30 min, its partition `extra0` on one core) and the checks; run r18, on the machine before it slowed, took 1 h 44 min to the GDS and 1 h 46 min of the release's sign-off |
+| `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it; `make eco1-clock-arrivals` compares its register clock arrivals with the release's (an analysis) |
 | `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
 ## Documents
