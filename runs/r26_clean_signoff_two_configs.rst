@@ -1,5 +1,5 @@
 r26 Clean make signoff of commit 287f158 with both configurations
-================================================================
+=================================================================
 
 ``make signoff`` from a clean checkout of commit 287f158 with an empty
 build folder (a link to a new folder under ``/var/cache``) and the lock
