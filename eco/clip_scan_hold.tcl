@@ -16,6 +16,8 @@ set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco1_scan_hold.rpt w]
 source $::env(ECO_DIR)/eco_cells.tcl
 eco_summary before
+set start $::env(RESULTS_DIR)/eco1_scan_hold_start_wires.json
+wire_diff dump $::env(RESULTS_DIR)/$::env(ECO_IN) $start
 
 # the stitched scan inputs, from the edit's report
 set wanted [dict create]
@@ -65,13 +67,12 @@ if {$added} {
   set fillers [save_fillers]
   remove_fillers
   eco_legalise $before
-  # with the clock trunk's nets, as in the edit (clip_status.tcl)
-  set changed [eco_with_ndr_nets [eco_changed_nets $before]]
-  note "[llength $changed] nets routed again with the trunk's"
+  set changed [eco_changed_nets $before]
+  note "[llength $changed] nets changed: [lmap net $changed {$net getName}]"
   eco_check_net_names
   eco_remove_wires $changed
   global_route -end_incremental
-  route_changed_nets eco1_scan_hold_route
+  route_changed_nets eco1_scan_hold_route $start $changed
   set new [added_cells $before]
   set removed [restore_fillers $fillers $new ECO1_HOLD_FILL_]
   note "[llength $new] cells added, [llength $removed] fill cells given way: $removed"
@@ -80,9 +81,30 @@ if {$added} {
 } else {
   global_route -end_incremental
 }
-close $report
 
+# the nets of the round's database that differ from the release's, counted as signoff's frozen item counts
+# nets_rerouted (new nets, nets whose pins changed and nets whose wires or vias changed)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+set counts [wire_diff count $::env(RESULTS_DIR)/eco1_release_wires.json $::env(RESULTS_DIR)/$::env(ECO_OUT).odb]
+set total 0
+foreach kind {new pins wires unrouted} {
+  if {![regexp -line "^$kind (\\d+)\$" $counts -> count]} {
+    error "ECO1: wire_diff count gave no $kind line"
+  }
+  set figure($kind) $count
+  incr total $count
+}
+if {$figure(unrouted)} {
+  error "ECO1: $figure(unrouted) nets that the release routed have no wires"
+}
+note "nets that differ from the release: $total ($figure(new) new, $figure(pins) with changed pins, $figure(wires) with\
+  changed wires)"
+foreach line [split $counts "\n"] {
+  if {[string match "net *" $line]} {
+    puts $report "differs from the release: [lrange $line 1 end]"
+  }
+}
+close $report
 eco_extract $::env(ECO_OUT)
 eco_read_parasitics $::env(ECO_OUT)
 eco_summary after

@@ -15,10 +15,13 @@ set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco1_cells.rpt w]
 
 source $::env(ECO_DIR)/eco_cells.tcl
-set ::func_leaves [read_leaves $::env(RESULTS_DIR)/eco1_leaves_func.txt]
-set ::shift_leaves [read_leaves $::env(RESULTS_DIR)/eco1_leaves_shift.txt]
+source $::env(ECO_DIR)/clip_sinks.tcl
+set ::leaf_choice [read_leaf_choice $::env(ECO1_LEAF_CHOICE)]
 eco_summary before
 trace_chains
+# the round's start, for the comparison of every net's wires after each router pass
+set start $::env(RESULTS_DIR)/eco1_release_wires.json
+wire_diff dump $::env(RESULTS_DIR)/$::env(ECO_IN) $start
 
 source $::env(FLOW_DIR)/hooks/route_layers.tcl
 global_route -start_incremental
@@ -49,10 +52,11 @@ proc not_full_scale {name site bits} {
     [dict create A $mixed B $same_sign]]
 }
 
-# status handshake enables, shared by both lanes
-set status [centre_of {{^u_config_ring\.[hv]_drop\$} {^u_config_ring\.sample_snapshot\[[01]\]\$}}]
-set hold_site [centre_of {{^u_config_ring\.sample_hold\[[01]\]\$}}]
-set ring_site [centre_of {{^u_config_ring\.ring\[13[45]\]\$}}]
+# status handshake enables, shared by both lanes; the sites are those for which the leaf rule judged the sinks
+set sites [clip_sites]
+set status [dict get $sites status]
+set hold_site [dict get $sites hold]
+set ring_site [dict get $sites ring]
 set keep_sticky [new_cell sg13g2_xnor2_1 eco1_clear_sample_n $status \
   [dict create A [q {^u_config_ring\.u_clear_sample_sync\.q\$}] B [q {^u_config_ring\.clear_seen_sample\$}]]]
 set snapshot_enable [new_cell sg13g2_xnor2_1 eco1_snapshot_enable $status \
@@ -68,7 +72,7 @@ foreach {lane bit index} {h 134 18 v 135 19} {
   set capture "^u_lane_${lane}\\.u_sample_capture\\."
 
   # clip pulse in the sample capture, from the sample taken into a line
-  set site [centre_of [list "${capture}sample_\[iq\]\\\["]]
+  set site [dict get $sites capture_$lane]
   foreach part {i q} {
     set bits [lmap k {0 1 2 3 4 5 6 7} {q "${capture}sample_${part}\\\[$k\\\]\\\$"}]
     set not_full_$part [not_full_scale eco1_${lane}_$part $site $bits]
@@ -135,15 +139,11 @@ foreach cell $::new_cells {
 }
 set changed [eco_changed_nets $before]
 note "[llength $changed] nets changed: [lmap net $changed {$net getName}]"
-# The clock trunk's nets (non-default rule) are routed again too, as in the release's ECO rounds: the router
-# keeps a net's old wires, and a trunk net that the antenna repair gives a diode is otherwise left open.
-set trunk [llength [eco_with_ndr_nets {}]]
-set changed [eco_with_ndr_nets $changed]
-note "[llength $changed] nets routed again with the trunk's $trunk"
+note "clock leaves that took a new sink: [lsort -unique $::chosen_leaves]"
 eco_check_net_names
 eco_remove_wires $changed
 global_route -end_incremental
-route_changed_nets eco1_route
+route_changed_nets eco1_route $start $changed
 
 # fill
 set added [added_cells $before]

@@ -15,11 +15,21 @@ export ECO1_PULSE_NAME = u_lane_%s.u_sample_capture.clip_pulse$$_DFF_PN0_
 export ECO1_STICKY_NAME = u_config_ring.%s_clip$$_DFF_PN0_
 export ECO1_SNAPSHOT_NAME = u_config_ring.sample_snapshot\[%d\]$$_DFFE_PN0P_
 export ECO1_HOLD_NAME = u_config_ring.sample_hold\[%d\]$$_DFFE_PN0P_
-# A leaf's slowest clock pin edge at typical before the new load; the new load and its wire then stay
-# under 135 ps.
-export ECO1_LEAF_SLEW ?= 0.125
-# room left below the latest register arrival of the leaf's clock
+# The leaf rule (eco/clock_leaves.tcl): a leaf's clock pins under this slew at typical with the new loads
+export ECO1_LEAF_SLEW ?= 0.135
+# room left below the latest register arrival of the leaf's clock, for the estimate's error
 export ECO1_ARRIVAL_MARGIN ?= 0.02
+# hold slack left at a leaf's registers beyond the move that the new load gives their clock
+export ECO1_LEAF_HOLD_MARGIN ?= 0
+# a fallback buffer's sibling registers may move by no more than this (the 5 ps of the arrivals check)
+export ECO1_SIBLING_MOVE ?= 0.005
+export ECO1_LEAF_MAX_LOADS ?= 8
+export ECO1_LEAF_CANDIDATES ?= 24
+export ECO1_FALLBACK_CANDIDATES ?= 4
+export ECO1_LEAF_TRIAL ?= 0
+ECO1_LEAF_ROUNDS = 1 2 3 4
+ECO1_LEAF_RUN = $(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_leaves.tcl ECO_IN=6_0_release.odb \
+  ECO_PARASITICS=6_0_release ECO_LEAF_EXCLUDE=$(ECO1_RESULTS)/eco1_leaf_exclude.txt
 
 .PHONY: eco1-synth eco1-layout eco1-gds
 
@@ -35,26 +45,42 @@ $(ECO1_STAMPS)/synth: $(ECO1_TREE)/design.json
 # scan-hold round restarts from the edited database.
 eco1-layout: $(ECO1_STAMPS)/layout
 $(ECO1_STAMPS)/edit: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl \
-  clock_leaves.tcl) $(PROJECT_DIR)/flow/eco_route.tcl
+  clock_leaves.tcl clip_sinks.tcl wire_diff.py) $(PROJECT_DIR)/flow/eco_route.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/6_0_release.sdc
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_extract ECO_IN=6_0_release.odb \
 	  ECO_EXTRACT=6_0_release > $(ECO1_LOGS)/6_0_extract.out 2>&1
 	grep -q ECO_EXTRACT_DONE $(ECO1_LOGS)/6_0_extract.out
-	$(foreach mode,func shift,$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_leaves.tcl RUN_LOG_NAME_STEM=6_0_leaves_$(mode) \
-	  ECO_IN=6_0_release.odb ECO_PARASITICS=6_0_release ECO_SDC=$(PROJECT_DIR)/constraints/$(mode).sdc \
-	  ECO_LEAVES=$(ECO1_RESULTS)/eco1_leaves_$(mode).txt > $(ECO1_LOGS)/6_0_leaves_$(mode).out 2>&1 \
-	  && grep -q ECO1_LEAVES_DONE $(ECO1_LOGS)/6_0_leaves_$(mode).out || exit 1;)
+	rm -f $(ECO1_RESULTS)/eco1_leaf_exclude.txt && touch $(ECO1_RESULTS)/eco1_leaf_exclude.txt
+	for round in $(ECO1_LEAF_ROUNDS); do \
+	  $(ECO1_LEAF_RUN) RUN_LOG_NAME_STEM=6_0_leaves_$${round}_func ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc \
+	    ECO_LEAF_ROLE=choose ECO_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_choice.txt \
+	    ECO_LEAF_REPORT=$(ECO1_REPORTS)/eco1_leaves_$${round}_func.rpt \
+	    > $(ECO1_LOGS)/6_0_leaves_$${round}_func.out 2>&1 || exit 1; \
+	  grep -q ECO1_LEAVES_DONE $(ECO1_LOGS)/6_0_leaves_$${round}_func.out || exit 1; \
+	  $(ECO1_LEAF_RUN) RUN_LOG_NAME_STEM=6_0_leaves_$${round}_shift ECO_SDC=$(PROJECT_DIR)/constraints/shift.sdc \
+	    ECO_LEAF_ROLE=judge ECO_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_choice.txt \
+	    ECO_LEAF_REPORT=$(ECO1_REPORTS)/eco1_leaves_$${round}_shift.rpt ECO_LEAF_FAILS=$(ECO1_RESULTS)/eco1_leaf_fails.txt \
+	    > $(ECO1_LOGS)/6_0_leaves_$${round}_shift.out 2>&1 || exit 1; \
+	  grep -q ECO1_LEAVES_DONE $(ECO1_LOGS)/6_0_leaves_$${round}_shift.out || exit 1; \
+	  if [ ! -s $(ECO1_RESULTS)/eco1_leaf_fails.txt ]; then echo "leaf rule: round $$round passes in both modes"; break; fi; \
+	  cat $(ECO1_RESULTS)/eco1_leaf_fails.txt; \
+	  if [ $$round = $(lastword $(ECO1_LEAF_ROUNDS)) ]; then echo "leaf rule: shift still fails after $$round rounds"; exit 1; fi; \
+	  cut -d' ' -f2 $(ECO1_RESULTS)/eco1_leaf_fails.txt >> $(ECO1_RESULTS)/eco1_leaf_exclude.txt; \
+	done
+	grep -h "^ECO1" $(ECO1_LOGS)/6_0_leaves_*_func.out | grep -v "not \|excluded" || true
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_status.tcl RUN_LOG_NAME_STEM=6_1_clip_status ECO_IN=6_0_release.odb \
 	  ECO_PARASITICS=6_0_release ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO_OUT=6_1_clip_status \
+	  ECO1_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_choice.txt \
 	  > $(ECO1_LOGS)/6_1_clip_status.out 2>&1
 	grep -q ECO1_DONE $(ECO1_LOGS)/6_1_clip_status.out
 	grep "^ECO1" $(ECO1_LOGS)/6_1_clip_status.out
 	@mkdir -p $(dir $@) && touch $@
 
 # shift hold at the stitched scan inputs, then the release's finish (fill, reports, final database)
-$(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py
+$(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py \
+  $(PROJECT_DIR)/eco/wire_diff.py
 	$(PYTHON) $(PROJECT_DIR)/eco/scan_chains.py --release $(RESULTS_DIR)/scan_chains.json \
 	  --chains $(ECO1_RESULTS)/eco1_chains.txt --out $(ECO1_RESULTS)/scan_chains.json
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_scan_hold.tcl RUN_LOG_NAME_STEM=6_2_scan_hold \
@@ -174,10 +200,37 @@ eco1-scan-check-final:
 	$(PYTHON) $(PROJECT_DIR)/scripts/scan_shift.py --chains $(ECO1_RESULTS)/scan_chains.json \
 	  --netlist $(ECO1_SCAN_DIR)/baq_chip_final.v --work $(ECO1_SCAN_DIR)/shift_final
 
-# An analysis, not a check: the register clock arrivals of the release's and the ECO's final databases, mode by
-# mode, and the clock stages whose delay changed on the paths of the ECO's earliest and latest registers
-# (scripts/clock_arrival_diff.py). It judges nothing; make clock-tree judges the ECO's tree.
-.PHONY: eco1-clock-arrivals
+# The register clock arrivals of the release's and the ECO's final databases, mode by mode, at the slow corner
+# (scripts/clock_arrival_diff.py): fails when a release register that is not on a leaf that took a new load
+# moves by more than 5 ps, and lists those on the chosen leaves with their moves; it also prints the clock
+# stages whose delay changed on the paths of the ECO's earliest and latest registers. Then the chosen leaves
+# are measured again on the routed database (eco/leaf_measure.tcl): at most 8 loads and every clock pin edge
+# under ECO1_LEAF_SLEW at typical.
+# ECO1_ARRIVALS_AFTER names another database for the seen-to-fail case (release 1.2's ECO, which routed the
+# trunk again).
+ECO1_ARRIVALS_AFTER ?= $(ECO1_RESULTS)/6_final.odb
+.PHONY: eco1-clock-arrivals eco1-leaf-measure
 eco1-clock-arrivals:
 	$(PYTHON) $(PROJECT_DIR)/scripts/clock_arrival_diff.py --before $(RESULTS_DIR)/6_final.odb \
-	  --after $(ECO1_RESULTS)/6_final.odb --work build/checks/eco1_clock_arrivals
+	  --after $(ECO1_ARRIVALS_AFTER) --work build/checks/eco1_clock_arrivals --limit 0.005 \
+	  --choice $(ECO1_RESULTS)/eco1_leaf_choice.txt
+
+eco1-leaf-measure:
+	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/leaf_measure.tcl RUN_LOG_NAME_STEM=6_6_leaf_measure \
+	  ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO1_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_choice.txt \
+	  > $(ECO1_LOGS)/6_6_leaf_measure.out 2>&1; status=$$?; grep "^ECO1" $(ECO1_LOGS)/6_6_leaf_measure.out; \
+	  test $$status = 0 && grep -q ECO1_LEAF_MEASURE_PASS $(ECO1_LOGS)/6_6_leaf_measure.out
+
+# The fallback's trial (not routed, not signed off): the leaf rule with at most 0 loads on a leaf, so that no
+# leaf qualifies and every sink takes a copy of a leaf's driver, judged in functional mode; its report shows each
+# buffer, its place, its sink's arrival and its siblings' moves.
+.PHONY: eco1-leaf-trial
+eco1-leaf-trial:
+	rm -f $(ECO1_RESULTS)/eco1_leaf_trial_exclude.txt
+	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clock_leaves.tcl ECO_IN=6_0_release.odb ECO_PARASITICS=6_0_release \
+	  RUN_LOG_NAME_STEM=6_0_leaf_trial ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO_LEAF_ROLE=choose \
+	  ECO_LEAF_EXCLUDE=$(ECO1_RESULTS)/eco1_leaf_trial_exclude.txt ECO_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_trial_choice.txt \
+	  ECO_LEAF_REPORT=$(ECO1_REPORTS)/eco1_leaf_trial.rpt ECO1_LEAF_MAX_LOADS=0 ECO1_LEAF_TRIAL=1 \
+	  ECO1_FALLBACK_CANDIDATES=2 > $(ECO1_LOGS)/6_0_leaf_trial.out 2>&1
+	grep -q ECO1_LEAVES_DONE $(ECO1_LOGS)/6_0_leaf_trial.out
+	grep "^ECO1" $(ECO1_LOGS)/6_0_leaf_trial.out | grep -v "loads$$"

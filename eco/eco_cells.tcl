@@ -361,19 +361,116 @@ proc restore_fillers {saved cells prefix} {
   return $removed
 }
 
-# detailed route of the nets without wires, with the router's antenna repair, as the release's ECO routes
-proc route_changed_nets {stem} {
+# Routing of the nets that a round changes
+# A round routes the nets that it creates or whose pins it changes; their wires are destroyed before the
+# incremental global route ends, and the router routes every net without wires. The router's repair passes can
+# rip up and reroute old wires that share a violation with new ones, and its antenna repair can give an
+# unchanged net a diode, which the router does not join to a net that keeps its old wires (DRT-0206 in the next
+# round). So after each router pass and each antenna round every net's wires, vias and pins are compared with
+# the round's start (eco/wire_diff.py, on a copy of the database), and each unchanged net that differs is routed
+# again whole from its global guides in the next pass, and listed with the reason; so is every net that takes
+# a diode. ::routed holds each routed net with its reason; STEM_routed.txt in the results lists them.
+set ::routed [dict create]
+proc wire_diff {args} {
+  if {[catch {exec [info nameofexecutable] -no_init -exit -python $::env(ECO_DIR)/wire_diff.py {*}$args 2>@1} output]} {
+    error "ECO1: wire_diff.py $args failed: [string range $output end-2000 end]"
+  }
+  if {[string first WIRE_DIFF_DONE $output] < 0 && [lindex $args 0] ne "dump"} {
+    error "ECO1: wire_diff.py $args did not finish: [string range $output end-2000 end]"
+  }
+  return $output
+}
+
+proc write_routed {stem} {
+  set channel [open $::env(RESULTS_DIR)/${stem}_routed.txt w]
+  foreach name [lsort [dict keys $::routed]] {
+    puts $channel $name
+  }
+  close $channel
+}
+
+# the nets that differ from the start and are not routed by the round, as a dict name -> kind
+proc touched_nets {stem start} {
+  write_routed $stem
+  set copy $::env(RESULTS_DIR)/${stem}_pass.odb
+  write_db $copy
+  set touched [dict create]
+  foreach line [split [wire_diff touched $start $copy --routed $::env(RESULTS_DIR)/${stem}_routed.txt] "\n"] {
+    if {[llength $line] == 2 && [lindex $line 1] in {new pins wires unrouted}} {
+      dict set touched [lindex $line 0] [lindex $line 1]
+    }
+  }
+  file delete $copy
+  return $touched
+}
+
+proc route_again {name reason} {
+  set net [$::block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![dict exists $::routed $name]} {
+    note "routed again whole: $name ($reason)"
+  }
+  dict set ::routed $name $reason
+}
+
+set ::eco_max_passes 6
+proc route_changed_nets {stem start changed} {
+  foreach net $changed {
+    dict set ::routed [$net getName] "changed by the round"
+  }
   set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
     -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
-  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
+  set antenna_rounds 0
+  for {set pass 1} {1} {incr pass} {
     detailed_route {*}$route_args
+    set touched [touched_nets $stem $start]
+    note "router pass $pass: [dict size $touched] unchanged nets differ from the start: [dict keys $touched]"
+    if {[dict size $touched] && $pass < $::eco_max_passes} {
+      dict for {name kind} $touched {
+        route_again $name "its $kind differed after router pass $pass"
+      }
+      continue
+    }
+    if {[dict size $touched]} {
+      dict for {name kind} $touched {
+        note "left as the router's repair left it: $name (its $kind differed after pass $pass, the last)"
+        dict set ::routed $name "its $kind differed after router pass $pass, the last; left as the router left it"
+      }
+      break
+    }
+    if {$antenna_rounds < 3 && [check_antennas]} {
+      incr antenna_rounds
+      set cells [dict create]
+      foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] 1
+      }
+      repair_antennas
+      foreach inst [$::block getInsts] {
+        if {[dict exists $cells [$inst getName]]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            route_again [$net getName] "a diode from antenna round $antenna_rounds"
+          }
+        }
+      }
+      continue
+    }
+    break
   }
+  write_routed $stem
   check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
   if {![design_is_routed]} {
     error "ECO1: the design has unrouted nets"
   }
+  dict for {name reason} $::routed {
+    puts $::report "routed: $name: $reason"
+  }
+  note "[dict size $::routed] nets routed, [llength [dict filter $::routed value {changed*}]] of them changed by the round"
 }
 
 # cells that the snapshot does not hold: the new cells and the router's antenna diodes
@@ -389,21 +486,19 @@ proc added_cells {before} {
 }
 
 # clock leaves
-# A new clock sink joins a leaf net chosen by rule: no clock gate above it, at most seven loads before the new
-# one (counted as the ECO adds them), its slowest clock pin edge at typical below ECO1_LEAF_SLEW (the new load and wire then stay under
-# the 135 ps that the release's ECO aims at), and its sinks' arrivals inside the window of their clock's
-# registers in both modes, with ECO1_ARRIVAL_MARGIN to spare at the late end. The nearest such leaf is taken.
-proc read_leaves {file} {
-  set leaves [dict create]
-  set windows [dict create]
+# Each new clock sink takes the leaf or the copy of a leaf's driver that the leaf rule chose for it
+# (eco/clock_leaves.tcl, judged in both modes before the edit): "leaf SINK NET" or
+# "buffer SINK MASTER INPUT_PIN INPUT_NET X Y" a line, in ECO1_LEAF_CHOICE.
+proc read_leaf_choice {file} {
+  set choice [dict create]
   set channel [open $file]
   foreach line [split [string trim [read $channel]] "\n"] {
     switch -- [lindex $line 0] {
-      window {
-        dict set windows [lindex $line 1] [lrange $line 2 3]
-      }
       leaf {
-        dict set leaves [lindex $line 1] [lrange $line 2 end]
+        dict set choice [lindex $line 1] [list leaf [lindex $line 2]]
+      }
+      buffer {
+        dict set choice [lindex $line 1] [list buffer {*}[lrange $line 2 end]]
       }
       default {
         error "ECO1: line not read in $file: $line"
@@ -411,47 +506,31 @@ proc read_leaves {file} {
     }
   }
   close $channel
-  return [list $leaves $windows]
+  return $choice
 }
 
-proc leaf_fits {name figures windows clock} {
-  lassign $figures leaf_clock loads gated earliest latest slew
-  if {$leaf_clock ne $clock || $gated || [input_count [$::block findNet $name]] > 7 || $slew >= $::env(ECO1_LEAF_SLEW)} {
-    return 0
+# the clock net of a new sink; a copy of a leaf's driver is added at the sink's site
+set ::chosen_leaves {}
+set ::clock_buffers 0
+proc sink_clock_net {name} {
+  if {![dict exists $::leaf_choice $name]} {
+    error "ECO1: the leaf rule chose nothing for $name"
   }
-  lassign [dict get $windows $clock] window_earliest window_latest
-  expr {$earliest >= $window_earliest && $latest <= $window_latest - $::env(ECO1_ARRIVAL_MARGIN)}
-}
-
-proc choose_leaf {clock site} {
-  lassign $::func_leaves func_leaves func_windows
-  lassign $::shift_leaves shift_leaves shift_windows
-  set best ""
-  dict for {name figures} $func_leaves {
-    if {![leaf_fits $name $figures $func_windows $clock] || ![dict exists $shift_leaves $name]
-        || ![leaf_fits $name [dict get $shift_leaves $name] $shift_windows clk_core]} {
-      continue
+  set entry [dict get $::leaf_choice $name]
+  if {[lindex $entry 0] eq "leaf"} {
+    set net [$::block findNet [lindex $entry 1]]
+    if {$net eq "NULL"} {
+      error "ECO1: leaf [lindex $entry 1] of $name not found"
     }
-    set net [$::block findNet $name]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      lassign [inst_centre [$iterm getInst]] x y
-      set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $name
-        set best_distance $distance
-      }
-    }
+    note "clock leaf [lindex $entry 1] for $name"
+    lappend ::chosen_leaves [lindex $entry 1]
+    return $net
   }
-  if {$best eq ""} {
-    error "ECO1: no clock leaf of $clock fits the rule"
-  }
-  note [format "clock leaf %s for a sink at %.1f %.1f um, %.1f um away: func %s, shift %s" $best \
-    [ord::dbu_to_microns [lindex $site 0]] [ord::dbu_to_microns [lindex $site 1]] [ord::dbu_to_microns $best_distance] \
-    [dict get $func_leaves $best] [dict get $shift_leaves $best]]
-  return [$::block findNet $best]
+  lassign $entry kind master pin input x y
+  set buffer eco1_clock_buffer_[incr ::clock_buffers]
+  set net [new_cell $master $buffer [list $x $y] [dict create $pin [$::block findNet $input]]]
+  note "copy $buffer ($master) of a leaf's driver on $input for $name"
+  return $net
 }
 
 # scan chains
@@ -592,12 +671,12 @@ proc stitch {flops} {
 }
 
 # a scan flop of the reference's kind, on branches of the reference's reset and scan enable near its site and
-# on a clock leaf chosen by rule
+# on the clock net that the leaf rule chose
 proc new_flop {name reference clock site d} {
   set master [[$reference getMaster] getName]
   set q [new_net [regsub {\$_.*$} $name ""]]
   set inputs [dict create D $d RESET_B [nearest_branch $reference RESET_B $site] \
-    SCE [nearest_branch $reference SCE $site] CLK [choose_leaf $clock $site]]
+    SCE [nearest_branch $reference SCE $site] CLK [sink_clock_net $name]]
   new_cell $master $name $site $inputs $q
   return [$::block findInst $name]
 }

@@ -3,8 +3,9 @@
 ECO's final database), mode by mode, as the clock-tree check measures them: slow corner, each database's SPEF,
 derates 1.0, from the clock's pad. Prints each database's earliest and latest register, the registers that only
 the second has, how far the common registers moved, and, stage by stage, the clock paths of the second
-database's earliest and latest registers in both. An analysis, not a check: it judges nothing, and exits 1 when
-it cannot run."""
+database's earliest and latest registers in both. With --limit and --choice it is a check: it fails (exit 1)
+when a common register that is not on a leaf named in the choice file moves by more than the limit in any mode,
+and lists each register on those leaves with its move. It exits 1 when it cannot run."""
 import argparse
 import statistics
 import sys
@@ -19,6 +20,10 @@ parser.add_argument("--after", required=True, help="second database (.odb, its S
 parser.add_argument("--modes", nargs="+", default=["func", "shift"])
 parser.add_argument("--work", default="build/checks/clock_arrivals")
 parser.add_argument("--stage-change", type=float, default=0.002, help="least stage delay change listed, ns")
+parser.add_argument("--limit", type=float, help="a check: no common register may move by more than this (ns), "
+                    "apart from the registers on the leaves that --choice names")
+parser.add_argument("--choice", help="the leaf rule's choice file; its 'leaf SINK NET' lines name the nets that "
+                    "took a new load")
 args = parser.parse_args()
 
 
@@ -80,7 +85,18 @@ def extremes(arrivals):
     return earliest, latest
 
 
+failures = 0
 try:
+    leaves = set()
+    if args.choice:
+        for line in Path(args.choice).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 3 and words[0] == "leaf":
+                leaves.add(words[2])
+            elif not (len(words) >= 7 and words[0] == "buffer"):
+                raise kit.CannotRun(f"unparsed line in {args.choice}: {line}")
+    if args.limit is not None and args.choice is None:
+        raise kit.CannotRun("--limit needs --choice")
     for database in (args.before, args.after):
         if not Path(database).is_file():
             raise kit.CannotRun(f"missing database {Path(database).resolve()}")
@@ -105,6 +121,22 @@ try:
         moves = [after[pin][1] - before[pin][1] for pin in after if pin in before]
         print(f"{mode}: common registers moved {min(moves) * 1000:+.1f} to {max(moves) * 1000:+.1f} ps "
               f"(median {statistics.median(moves) * 1000:+.1f} ps)")
+        if args.limit is not None:
+            excused = moved = 0
+            for pin in sorted(after):
+                if pin not in before:
+                    continue
+                move = after[pin][1] - before[pin][1]
+                if after[pin][0] in leaves:
+                    excused += 1
+                    print(f"{mode}:   on a leaf that took a new load: {pin} on {after[pin][0]} moved "
+                          f"{move * 1000:+.1f} ps")
+                elif abs(move) > args.limit:
+                    moved += 1
+                    print(f"{mode}:   MOVED {pin} on {after[pin][0]}: {move * 1000:+.1f} ps")
+            failures += moved
+            print(f"{mode}: {moved} registers moved by more than {args.limit * 1000:.1f} ps; {excused} registers on "
+                  f"the {len(leaves)} leaves that took a new load")
         nets = defaultdict(list)
         for pin in after:
             if pin in before:
@@ -127,3 +159,9 @@ try:
 except (kit.CannotRun, OSError, ValueError, IndexError) as error:
     print(f"clock-arrival-diff: cannot run: {error}")
     sys.exit(1)
+if args.limit is not None:
+    if failures:
+        print(f"FAIL: {failures} register clock arrivals moved by more than {args.limit * 1000:.1f} ps")
+        sys.exit(1)
+    print(f"PASS: no register off the chosen leaves moved by more than {args.limit * 1000:.1f} ps in "
+          f"{' or '.join(args.modes)}")
