@@ -32,8 +32,9 @@ set before [eco_snapshot]
 # let a full scale through, so the function is that of the RTL (signoff's equivalence item proves it).
 # Each gate stands at the site unless one of its inputs would cross a macro there (clear_site): in lane H,
 # bit 7 of I lies north of the survivor memories and bits 0 to 2 south of them, so only the sign gate goes
-# past the memories' open end. Run r23 moved the whole I detector there; the reroute of the sample bits
-# that already go round the memories raised sample_i[5] to 338 fF against the limit of 300.
+# past the memories' open end. Hazard: moving the whole detector there reroutes sample bits that already go
+# round the memories and can take one over the 300 fF load limit; action: only the gate whose inputs would
+# cross moves.
 proc not_full_scale {name site bits} {
   lassign $bits b0 b1 b2 b3 b4 b5 b6 b7
   set ones_low [new_cell sg13g2_and4_1 ${name}_ones_low [clear_site $site [list $b0 $b1 $b2 $b3]] \

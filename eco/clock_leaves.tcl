@@ -489,7 +489,7 @@ if {$role eq "choose"} {
         note "$sink: not $leaf: [expr {[llength $pins] + 1}] loads"
         continue
       }
-      set latest [tcl::mathop::max {*}[lmap pin $pins {
+      set latest [tcl::mathfunc::max {*}[lmap pin $pins {
         expr {[dict exists $extracted [get_full_name $pin]] ? [lindex [dict get $extracted [get_full_name $pin]] 0] : -1e9}}]]
       lassign [dict get $windows $leaf_clock_of($leaf)] first last
       if {$latest > $last - $arrival_margin} {
@@ -524,7 +524,6 @@ if {$role eq "choose"} {
         note "$sink: no copy of the driver of $leaf: $spec"
         continue
       }
-      measure_extracted [registers_below [get_nets [lindex $spec 2]]] 0
       estimate_parasitics -placement
       lassign [judge_buffer $sink $spec $est0] ok text reasons
       if {$ok} {

@@ -24,7 +24,7 @@ export ECO1_LEAF_HOLD_MARGIN ?= 0
 # a fallback buffer's sibling registers may move by no more than this (the 5 ps of the arrivals check)
 export ECO1_SIBLING_MOVE ?= 0.005
 export ECO1_LEAF_MAX_LOADS ?= 8
-export ECO1_LEAF_CANDIDATES ?= 24
+export ECO1_LEAF_CANDIDATES ?= 16
 export ECO1_FALLBACK_CANDIDATES ?= 4
 export ECO1_LEAF_TRIAL ?= 0
 ECO1_LEAF_ROUNDS = 1 2 3 4
@@ -137,8 +137,8 @@ eco1-checks:
 
 # No target here has a release stage or stamp as a prerequisite: the settings files hold the checkout's
 # absolute paths, so a build folder used from another checkout takes every stage for stale, and a stamp
-# prerequisite would rebuild the release in place (flow.mk's scan-check-final, run with the ECO's
-# RESULTS_DIR, began to rebuild the tree in a test; the release's results were not touched).
+# prerequisite would rebuild the release in place. For the same reason the ECO has its own scan-shift target
+# (eco1-scan-check-final) in place of flow.mk's scan-check-final, whose prerequisites are release stages.
 
 # The floorplan check on the ECO's final database: outline, macros, pads and halos as in the release, and the
 # crossing nets against the release's final database (the release's own check reads its placed database,

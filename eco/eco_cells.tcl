@@ -121,8 +121,8 @@ proc nearest_branch {reference pin site} {
 }
 
 # A new load on an existing net stays within the kit's fanout limit of 8: a net that has 8 loads already gives
-# the load to the nearest net of its buffer tree (the same signal) that has room. Run r21's first edit tied a
-# ninth load to net16412 (place16413/X), which signoff's electrical check failed.
+# the load to the nearest net of its buffer tree (the same signal) that has room. Hazard: a ninth load fails
+# signoff's electrical check; action: the edit stops when no net of the tree has room.
 proc branch_with_room {net site} {
   if {[input_count $net] < 8} {
     return $net
@@ -198,9 +198,8 @@ proc centre_of {patterns} {
 # Macro crossings
 # No signal layer crosses a memory from north to south, so a net with pins north and south of a macro, within
 # its width, goes round the macro's open end; the floorplan check counts such nets and an ECO may not add one.
-# Run r21 put lane H's full-scale detectors at the centre of its sample registers, south of the survivor
-# memories, while sample_i[7] and all its loads lay north of them: a new crossing with a detour of 1,216 um.
-# A site that would give a net that its cells read a first crossing moves past the macro's nearer open end,
+# Hazard: a gate at the centre of its inputs can lie on the far side of a memory from one of them (lane H's
+# sample bits lie on both sides of the survivor memories), a new crossing with a long detour. Action: a site that would give a net that its cells read a first crossing moves past the macro's nearer open end,
 # by ECO_CLEAR_UM, at the same height: a pin beside a macro's end lies on neither side of it. The pins are read
 # as the floorplan check reads them (a pin's average shape, a macro's pin just outside its face).
 set ::eco_clear [ord::microns_to_dbu 30]
@@ -290,9 +289,9 @@ proc clear_site {site nets} {
 # fill cells
 # Every fill cell is taken out for the legaliser and the router's antenna diodes, and put back under its own
 # name where no new cell or diode lies, so that the frozen placement names only the fill cells that gave way.
-# The gaps between the release's cells are all that the new cells can take: with the fill cells taken out
-# only within 30 um of the new cells, no gap near the status registers took a scan flop (DPL-0036), and
-# within 100 um the antenna repair found no room (DPL-0036 again).
+# The gaps between the release's cells are all that the new cells can take. Hazard: with fill taken out only
+# near the new cells, the legaliser or the antenna repair finds no room (DPL-0036); action: all fill is taken
+# out and put back.
 proc save_fillers {} {
   set saved {}
   foreach inst [$::block getInsts] {

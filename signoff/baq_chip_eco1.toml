@@ -15,7 +15,17 @@ gds = "$flow/results/ihp-sg13g2/baq_chip/eco1/6_final.gds"
 # against the released database
 [frozen]
 start = "$flow/results/ihp-sg13g2/baq_chip/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The clock tree keeps its cells, places and sinks but for the ECO's eight new registers, the only new sinks
+# (the leaf rule chose a leaf for each; no copy of a leaf's driver was needed). This item compares cells and
+# sinks, not wires: on release 1.2's ECO, whose second route of the trunk moved two trunk stages by 18 and
+# 11 ps, it passed with the same list (a trial with --only frozen), so make eco1-clock-arrivals judges the
+# arrivals.
+except = ["u_config_ring.h_clip$_DFF_PN0_", "u_config_ring.v_clip$_DFF_PN0_",
+  "u_config_ring.sample_snapshot[18]$_DFFE_PN0P_", "u_config_ring.sample_snapshot[19]$_DFFE_PN0P_",
+  "u_config_ring.sample_hold[18]$_DFFE_PN0P_", "u_config_ring.sample_hold[19]$_DFFE_PN0P_",
+  "u_lane_h.u_sample_capture.clip_pulse$_DFF_PN0_", "u_lane_v.u_sample_capture.clip_pulse$_DFF_PN0_"]
+reason = "the ECO's eight new registers (clip pulse and sticky bit of each lane, two snapshot and two hold bits) are new sinks of the clock tree, each on a leaf that the leaf rule chose"
 # Fill cells are not in the netlists that this item compares, so the 345 or so that the ECO gives way are
 # neither counted nor accepted under except (a name that matches no change fails); eco/fill_given_way.txt
 # lists them, from the ECO's reports.
@@ -26,8 +36,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # detectors of 7 gates on I and Q, the clip OR, the sample-valid inverse, the line's take_sample, the pulse's
 # AND, the sticky a21o, the snapshot and hold multiplexers and the ring bit's a21o: 21; shared: the inverse
 # of the sample-domain clear, the snapshot and hold enables and the ring load: 4), 56 in all; plus delay
-# cells at the stitched scan inputs where shift hold is short (a trial round on run r20's edit took 3, one at
-# each short input). The bound allows one at each of the 12 inputs that the stitching changes: 56 to 68.
+# cells at the stitched scan inputs where shift hold is short (one at each short input). The bound allows one
+# at each of the 12 inputs that the stitching changes: 56 to 68.
 [[goal]]
 figure = "cells_added"
 min = 56
