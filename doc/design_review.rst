@@ -349,3 +349,73 @@ database of run r25, commit 705c273, unless named):
 - E4: signoff's crossings item passed (every synchronizer scheme) and
   ``make eco1-scan-check-final`` passed on the ECO's final netlist (chains
   of 1,936/1,936/1,937/1,937 flops, 0 mismatches), runs r21 and r25.
+
+Review of the revision of the first ECO
+---------------------------------------
+
+The revision of the first ECO (release 1.3), which holds the clock tree as
+released, was read before it was made, against the requirements, the
+plan's ECO sections and the records of release 1.2's ECO runs. The routing,
+the leaf choice, the fallback and the frozen item's figures were worked
+through it. Four faults were found and taken into the revision before it
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In release 1.2's first edit, which routed only its changed nets, the
+       antenna repair gave diodes to clock-trunk nets that the edit had not
+       changed, and the next round stopped on ``DRT-0206`` at them; the
+       router's repair passes also rip up old wires that share a violation
+       with new ones. A stage that stops on any touched unchanged net would
+       stop on its first run.
+     - critical
+     - The outcome is judged (register clock arrivals within 5 ps). After
+       each router pass and antenna round every net's wires, vias and pins
+       are compared with the round's start (``eco/wire_diff.py``); an
+       unchanged net that differs, or that takes a diode, is routed again
+       whole and listed with the reason.
+     - the revision's record (touched nets and reasons) and
+       ``make eco1-clock-arrivals``
+   * - R2
+     - A buffer on the leaf driver's net is a ninth load on a net rejected
+       for eight; moving existing pins onto it delays release registers by
+       a stage; a sink one stage after a late sample leaf lands near
+       3.29 ns in shift, a skew of about 0.69 ns.
+     - major
+     - The fallback is a copy of the leaf's driver fed from the driver's
+       input net (at most seven loads there), placed at the sink, with no
+       existing pin moved; the sibling leaves' registers may move by no
+       more than 5 ps; each such buffer raises the bound on cells added by
+       one.
+     - one trial with the rule's bounds tightened (``make eco1-leaf-trial``),
+       recorded with the buffers' arrivals
+   * - R3
+     - Release 1.2's leaf table took a net's arrivals from its own clock
+       pins only, and two nets that it chose were level-5 branch nets; the
+       registers below such a net move by the new load's delay unseen
+       (16.1 ps for three loads on one leaf in run r26).
+     - major
+     - A leaf is a net whose every load is a register clock pin (else the
+       registers below it are expanded for the window, the moved list and
+       the 5 ps check); it is judged with every ECO load on it connected and
+       estimated, at the timer's resolution, and hold at its registers is
+       timed in both modes at fast and slow before routing.
+     - ``make eco1-clock-arrivals`` and signoff's hold on the revised
+       database
+   * - R4
+     - Release 1.2 changed 127 nets, routed 401, and signoff's frozen item
+       reported 252 rerouted, which matches neither; a bound taken from the
+       edit's list could fail or leave room for rip-ups.
+     - minor
+     - What signoff counts is learnt on a database whose changed nets are
+       known, and the goal is set equal at both ends to that count from the
+       edit's and the scan hold round's reports.
+     - the ECO's ``signoff run`` with the goal passing

@@ -17,14 +17,15 @@ export ECO1_SNAPSHOT_NAME = u_config_ring.sample_snapshot\[%d\]$$_DFFE_PN0P_
 export ECO1_HOLD_NAME = u_config_ring.sample_hold\[%d\]$$_DFFE_PN0P_
 # The leaf rule (eco/clock_leaves.tcl): a leaf's clock pins under this slew at typical with the new loads
 export ECO1_LEAF_SLEW ?= 0.135
-# room left below the latest register arrival of the leaf's clock, for the estimate's error
-export ECO1_ARRIVAL_MARGIN ?= 0.02
+# room left below the latest register arrival of the leaf's clock, for the estimate's error: the 5 ps that the
+# clock-tree target allows (20 ps left the status sinks no leaf within 16 of the nearest)
+export ECO1_ARRIVAL_MARGIN ?= 0.005
 # hold slack left at a leaf's registers beyond the move that the new load gives their clock
 export ECO1_LEAF_HOLD_MARGIN ?= 0
 # a fallback buffer's sibling registers may move by no more than this (the 5 ps of the arrivals check)
 export ECO1_SIBLING_MOVE ?= 0.005
 export ECO1_LEAF_MAX_LOADS ?= 8
-export ECO1_LEAF_CANDIDATES ?= 16
+export ECO1_LEAF_CANDIDATES ?= 32
 export ECO1_FALLBACK_CANDIDATES ?= 4
 export ECO1_LEAF_TRIAL ?= 0
 ECO1_LEAF_ROUNDS = 1 2 3 4
@@ -121,7 +122,8 @@ eco1-signoff:
 	$(SIGNOFF) run $(ECO1_CONFIG) --record > $(ECO1_SIGNOFF_LOG) 2>&1; status=$$?; tail -1 $(ECO1_SIGNOFF_LOG); exit $$status
 
 # The project's checks on the ECO's database: the fill list, the floorplan (with its bad case), the clip case
-# of the patched bench on the ECO's final netlist (and its failure on the release's), then the release's checks
+# of the patched bench on the ECO's final netlist (and its failure on the release's), the clock arrivals against
+# the release's and the chosen leaves measured again, then the release's checks
 # on the ECO's results. They share build/checks with the release's, so make signoff runs them after the
 # release's. The four-state run takes the patch's RTL hunks, the virus and workload runs the patched bench.
 ECO1_RTL_PATCH = build/eco/rtl.patch
@@ -129,7 +131,8 @@ eco1-checks:
 	$(PYTHON) -c "import re, sys; text = open('eco/clip_status.patch').read(); \
 	  sys.stdout.write(''.join(p for p in re.split(r'(?m)^(?=diff )', text) if p.startswith('diff -ruN a/rtl/')))" \
 	  > $(ECO1_RTL_PATCH)
-	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad eco-gates eco-gates-bad || status=1; \
+	status=0; $(MAKE) -k eco1-fill-same eco1-floorplan eco1-floorplan-bad eco-gates eco-gates-bad \
+	  eco1-clock-arrivals eco1-leaf-measure || status=1; \
 	$(MAKE) -k eco1-scan-check-final checks RESULTS_DIR=$(ECO1_RESULTS) \
 	  IR_REPORT=build/signoff/baq_chip_eco1/report.json FOURSTATE_ARGS="--patch $(ECO1_RTL_PATCH)" \
 	  VIRUS_ARGS="--tree $(ECO1_TREE) --work build/checks/virus_power_eco1" || status=1; \
