@@ -1,7 +1,9 @@
 # The leaf rule for the first ECO's new clock sinks, on the released database, one session a mode.
 #
-# A leaf is a clock net whose every load is a register clock pin (no memory, clock gate, buffer or delay cell),
-# driven by a buffer or inverter of the tree, with no clock gate between it and its clock's pad. A leaf is
+# A leaf is a clock net whose every load is a register clock pin, driven by a buffer or inverter of the tree,
+# with no clock gate between it and its clock's pad. A net that also drives a buffer, inverter or delay cell
+# (the tree's dummy load cells among them) is taken with every register below it, for the window, the hold
+# test and the moves; a net that drives a memory or a clock gate is never taken. A leaf is
 # judged with every new sink given to it connected and its parasitics estimated, at the timer's own resolution:
 #   - at most ECO1_LEAF_MAX_LOADS loads (8: the kit's fanout limit);
 #   - every clock pin on it under ECO1_LEAF_SLEW at the typical corner;
@@ -186,7 +188,8 @@ dict for {name clock} $leaf_nets {
   set loads [get_pins -of_objects $net -filter "direction==input"]
   set pure 1
   foreach pin $loads {
-    if {![is_register_clock $pin]} {
+    if {![is_register_clock $pin]
+        && ![regexp {^sg13g2_(buf|inv|dlygate)} [get_property [get_cells -of_objects $pin] ref_name]]} {
       set pure 0
       break
     }
@@ -254,6 +257,12 @@ proc candidates {sink} {
   lmap entry [lrange [lsort -integer -index 1 $ranked] 0 [expr {$::candidate_count - 1}]] {lindex $entry 0}
 }
 
+# a leaf's own load pins and the register clock pins below it (a tree's dummy load cell drives nothing)
+proc leaf_pins {leaf} {
+  set net [get_nets $leaf]
+  lsort -unique [concat [get_pins -of_objects $net -filter "direction==input"] [registers_below $net]]
+}
+
 # extraction figures of pins: late and early arrival, typical slew (leaf pins only) and hold slack
 set extracted [dict create]
 proc measure_extracted {pins with_slew} {
@@ -314,7 +323,7 @@ dict for {name entry} $choice {
   lassign $entry kind value
   if {$kind eq "leaves"} {
     foreach leaf $value {
-      measure_extracted [get_pins -of_objects [get_nets $leaf] -filter "direction==input"] 1
+      measure_extracted [leaf_pins $leaf] 1
     }
     if {$role eq "choose"} {
       foreach leaf [lrange $value 0 [expr {$fallback_count - 1}]] {
@@ -332,8 +341,9 @@ estimate_parasitics -placement
 # A leaf with its sinks connected, against est0 (its pins' estimate without them): returns {ok reason}.
 proc judge_leaf {leaf est0 new} {
   set net [get_nets $leaf]
-  set pins [get_pins -of_objects $net -filter "direction==input"]
-  set est1 [measure_estimate $pins 1]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set pins [registers_below $net]
+  set est1 [measure_estimate [leaf_pins $leaf] 1]
   if {![dict exists $::leaves $leaf]} {
     return [list 0 "$leaf is not a leaf in this mode" [list "not a leaf in this mode"]]
   }
@@ -385,11 +395,11 @@ proc judge_leaf {leaf est0 new} {
         [expr {$last - $::arrival_margin}]]
     }
   }
-  if {[llength $pins] > $::max_loads} {
-    lappend reasons "[llength $pins] loads"
+  if {[llength $loads] > $::max_loads} {
+    lappend reasons "[llength $loads] loads"
   }
-  set text [format "%s (%s, %d loads with %d new): slew %.4f ns, latest %.4f ns in %.4f to %.4f, move up to %.4f ns,\
-    hold room %.4f ns" $leaf $clock [llength $pins] [llength $new] $worst_slew $latest $first $last $most_move $least_room]
+  set text [format "%s (%s, %d loads with %d new, %d registers): slew %.4f ns, latest %.4f ns in %.4f to %.4f, move up to %.4f ns,\
+    hold room %.4f ns" $leaf $clock [llength $loads] [llength $new] [llength $pins] $worst_slew $latest $first $last $most_move $least_room]
   list [expr {![llength $reasons]}] $text $reasons
 }
 
@@ -483,10 +493,11 @@ if {$role eq "choose"} {
         continue
       }
       set net [get_nets $leaf]
-      set pins [get_pins -of_objects $net -filter "direction==input"]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      set pins [leaf_pins $leaf]
       # the fanout and the extraction's latest arrival need no estimate
-      if {[llength $pins] + 1 > $max_loads} {
-        note "$sink: not $leaf: [expr {[llength $pins] + 1}] loads"
+      if {[llength $loads] + 1 > $max_loads} {
+        note "$sink: not $leaf: [expr {[llength $loads] + 1}] loads"
         continue
       }
       set latest [tcl::mathfunc::max {*}[lmap pin $pins {
@@ -551,7 +562,7 @@ if {$role eq "choose"} {
     if {$kind eq "leaves"} {
       set leaf [lindex $value 0]
       if {![dict exists $est0 $leaf]} {
-        dict set est0 $leaf [measure_estimate [get_pins -of_objects [get_nets $leaf] -filter "direction==input"] 1]
+        dict set est0 $leaf [measure_estimate [leaf_pins $leaf] 1]
       }
       dict lappend given $leaf $sink
     } else {
