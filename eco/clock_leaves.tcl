@@ -115,7 +115,11 @@ proc registers_below {net} {
       if {[is_register_clock $pin]} {
         lappend pins $pin
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
-        lappend stack [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        # the tree's dummy load cells drive nothing
+        set below [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$below ne "" && $below ne "NULL"} {
+          lappend stack $below
+        }
       }
     }
   }
@@ -516,7 +520,7 @@ if {$role eq "choose"} {
       if {$ok} {
         note "$sink: leaf $text"
         dict lappend given $leaf $sink
-        puts $out "leaf $sink $leaf"
+        puts $out [list leaf $sink $leaf]
         set done 1
         break
       }
@@ -539,7 +543,7 @@ if {$role eq "choose"} {
       lassign [judge_buffer $sink $spec $est0] ok text reasons
       if {$ok} {
         note "$sink: $text"
-        puts $out "buffer $sink $spec"
+        puts $out [list buffer $sink {*}$spec]
         set done 1
         break
       }

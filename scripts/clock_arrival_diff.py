@@ -4,8 +4,9 @@ ECO's final database), mode by mode, as the clock-tree check measures them: slow
 derates 1.0, from the clock's pad. Prints each database's earliest and latest register, the registers that only
 the second has, how far the common registers moved, and, stage by stage, the clock paths of the second
 database's earliest and latest registers in both. With --limit and --choice it is a check: it fails (exit 1)
-when a common register that is not on a leaf named in the choice file moves by more than the limit in any mode,
-and lists each register on those leaves with its move. It exits 1 when it cannot run."""
+when a common register that is not below a net named in the choice file (through buffers, inverters and delay
+cells) moves by more than the limit in any mode, and lists each register below those nets with its move. It
+exits 1 when it cannot run."""
 import argparse
 import statistics
 import sys
@@ -27,7 +28,7 @@ parser.add_argument("--choice", help="the leaf rule's choice file; its 'leaf SIN
 args = parser.parse_args()
 
 
-def session(database, mode, tag, pins):
+def session(database, mode, tag, pins, nets=()):
     database = Path(database).resolve()
     if not database.is_file():
         raise kit.CannotRun(f"missing database {database}")
@@ -39,7 +40,7 @@ def session(database, mode, tag, pins):
     output = kit.openroad(kit.ROOT / "scripts/clock_arrivals.tcl", kit.ROOT / args.work / f"{tag}_{mode}.log", {
         "LIBERTY": " ".join(str(path) for path in kit.liberty("slow")),
         "DATABASE": database, "SDC": kit.ROOT / f"constraints/{mode}.sdc", "SPEF": spef,
-        "SET_RC": kit.SET_RC, "OUT": table, "PINS": " ".join(pins),
+        "SET_RC": kit.SET_RC, "OUT": table, "PINS": " ".join(pins), "NETS": " ".join(sorted(nets)),
     })
     if "CLOCK_ARRIVALS_DONE" not in output:
         raise kit.CannotRun(f"the {tag} {mode} session did not finish")
@@ -51,7 +52,15 @@ def session(database, mode, tag, pins):
         arrivals[words[0]] = (words[1], float(words[2]))
     if not arrivals:
         raise kit.CannotRun(f"no register clock pin of clk_core in {tag} {mode}")
-    return arrivals, paths(output)
+    below = {}
+    for line in Path(f"{table}.below").read_text().splitlines():
+        words = line.split()
+        if len(words) != 2:
+            raise kit.CannotRun(f"unparsed line in {table}.below: {line}")
+        below[words[1]] = words[0]
+    if set(below.values()) != set(nets):
+        raise kit.CannotRun(f"no clock pin below {sorted(set(nets) - set(below.values()))} in {tag} {mode}")
+    return arrivals, paths(output), below
 
 
 def paths(output):
@@ -101,10 +110,10 @@ try:
         if not Path(database).is_file():
             raise kit.CannotRun(f"missing database {Path(database).resolve()}")
     for mode in args.modes:
-        after, _ = session(args.after, mode, "after", [])
+        after, _, below = session(args.after, mode, "after", [], leaves)
         earliest, latest = extremes(after)
-        before, before_paths = session(args.before, mode, "before", [earliest, latest])
-        _, after_paths = session(args.after, mode, "after", [earliest, latest])
+        before, before_paths, _ = session(args.before, mode, "before", [earliest, latest])
+        _, after_paths, _ = session(args.after, mode, "after", [earliest, latest])
         for tag, arrivals in (("before", before), ("after", after)):
             first, last = extremes(arrivals)
             print(f"{mode} {tag}: {len(arrivals)} registers, earliest {arrivals[first][1]:.3f} ns at {first}, "
@@ -127,16 +136,15 @@ try:
                 if pin not in before:
                     continue
                 move = after[pin][1] - before[pin][1]
-                if after[pin][0] in leaves:
+                if pin in below:
                     excused += 1
-                    print(f"{mode}:   on a leaf that took a new load: {pin} on {after[pin][0]} moved "
-                          f"{move * 1000:+.1f} ps")
+                    print(f"{mode}:   below {below[pin]}, which took a new load: {pin} moved {move * 1000:+.1f} ps")
                 elif abs(move) > args.limit:
                     moved += 1
                     print(f"{mode}:   MOVED {pin} on {after[pin][0]}: {move * 1000:+.1f} ps")
             failures += moved
-            print(f"{mode}: {moved} registers moved by more than {args.limit * 1000:.1f} ps; {excused} registers on "
-                  f"the {len(leaves)} leaves that took a new load")
+            print(f"{mode}: {moved} registers moved by more than {args.limit * 1000:.1f} ps; {excused} registers below "
+                  f"the {len(leaves)} nets that took a new load")
         nets = defaultdict(list)
         for pin in after:
             if pin in before:

@@ -1,7 +1,8 @@
 # Register clock arrivals of clk_core in one mode, as the clock-tree check measures them (scripts/clock_tree.tcl:
 # slow corner, SPEF, derates 1.0, from the clock's pad), written one register a line to $::env(OUT), and the
 # expanded clock path of each register clock pin named in $::env(PINS) (or, if empty, of this database's
-# earliest and latest), for scripts/clock_arrival_diff.py.
+# earliest and latest), and the clock pins below the nets named in $::env(NETS), for
+# scripts/clock_arrival_diff.py.
 foreach path $::env(LIBERTY) {
   read_liberty $path
 }
@@ -42,6 +43,30 @@ foreach edge {rise fall} {
   }
 }
 close $out
+
+# every clock pin below each net named in $::env(NETS), through buffers, inverters and delay cells, one
+# "NET PIN" a line to $::env(OUT).below
+set below [open $::env(OUT).below w]
+foreach name $::env(NETS) {
+  set stack [list [get_nets $name]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} [get_property $cell ref_name]]} {
+        # the tree's dummy load cells drive nothing
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        if {$next ne "" && $next ne "NULL"} {
+          lappend stack $next
+        }
+      } else {
+        puts $below "$name [get_full_name $pin]"
+      }
+    }
+  }
+}
+close $below
 
 set pins $::env(PINS)
 if {$pins eq ""} {
