@@ -15,6 +15,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco1_scan_hold.rpt w]
 source $::env(ECO_DIR)/eco_cells.tcl
+source $::env(ECO_DIR)/eco_route_nets.tcl
 eco_summary before
 set start $::env(RESULTS_DIR)/eco1_scan_hold_start_wires.json
 wire_diff dump $::env(RESULTS_DIR)/$::env(ECO_IN) $start
@@ -83,11 +84,12 @@ if {$added} {
 }
 
 # the nets of the round's database that differ from the release's, counted as signoff's frozen item counts
-# nets_rerouted (new nets, nets whose pins changed and nets whose wires or vias changed)
+# nets_rerouted (new nets, nets whose pins changed, nets whose wires or vias changed and nets whose wires were
+# written again with the same geometry: on release 1.2's ECO database these made signoff's 252)
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
 set counts [wire_diff count $::env(RESULTS_DIR)/eco1_release_wires.json $::env(RESULTS_DIR)/$::env(ECO_OUT).odb]
 set total 0
-foreach kind {new pins wires unrouted} {
+foreach kind {new pins wires rewritten unrouted} {
   if {![regexp -line "^$kind (\\d+)\$" $counts -> count]} {
     error "ECO1: wire_diff count gave no $kind line"
   }
@@ -98,7 +100,7 @@ if {$figure(unrouted)} {
   error "ECO1: $figure(unrouted) nets that the release routed have no wires"
 }
 note "nets that differ from the release: $total ($figure(new) new, $figure(pins) with changed pins, $figure(wires) with\
-  changed wires)"
+  changed wires, $figure(rewritten) written again with the same geometry)"
 foreach line [split $counts "\n"] {
   if {[string match "net *" $line]} {
     puts $report "differs from the release: [lrange $line 1 end]"

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set report [open $::env(REPORTS_DIR)/eco1_cells.rpt w]
 
 source $::env(ECO_DIR)/eco_cells.tcl
+source $::env(ECO_DIR)/eco_route_nets.tcl
 source $::env(ECO_DIR)/clip_sinks.tcl
 set ::leaf_choice [read_leaf_choice $::env(ECO1_LEAF_CHOICE)]
 eco_summary before

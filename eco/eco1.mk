@@ -42,11 +42,11 @@ $(ECO1_STAMPS)/synth: $(ECO1_TREE)/design.json
 	@mkdir -p $(dir $@) && touch $@
 
 # the new cells on the released database, routed, then the release's finish
-# Stamps: edit (leaves, new cells, their route), then layout (scan hold and finish), so that a change to the
-# scan-hold round restarts from the edited database.
 eco1-layout: $(ECO1_STAMPS)/layout
-$(ECO1_STAMPS)/edit: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl \
-  clock_leaves.tcl clip_sinks.tcl wire_diff.py) $(PROJECT_DIR)/flow/eco_route.tcl
+# Stamps: leaves (the leaf rule on the release), edit (new cells and their route), then layout (scan hold and
+# finish), so that a change to a later round restarts from the earlier one's database.
+$(ECO1_STAMPS)/leaves: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,eco_cells.tcl clock_leaves.tcl \
+  clip_sinks.tcl) $(PROJECT_DIR)/flow/eco_route.tcl
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS) $(ECO1_REPORTS)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO1_RESULTS)/6_0_release.odb
 	cp $(RESULTS_DIR)/5_route.sdc $(ECO1_RESULTS)/6_0_release.sdc
@@ -71,6 +71,10 @@ $(ECO1_STAMPS)/edit: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,
 	  cut -d' ' -f2 $(ECO1_RESULTS)/eco1_leaf_fails.txt >> $(ECO1_RESULTS)/eco1_leaf_exclude.txt; \
 	done
 	grep -h "^ECO1" $(ECO1_LOGS)/6_0_leaves_*_func.out | grep -v "not \|excluded" || true
+	@mkdir -p $(dir $@) && touch $@
+
+$(ECO1_STAMPS)/edit: $(ECO1_STAMPS)/leaves $(addprefix $(PROJECT_DIR)/eco/,clip_status.tcl eco_cells.tcl \
+  eco_route_nets.tcl clip_sinks.tcl wire_diff.py) $(PROJECT_DIR)/flow/eco_route.tcl
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_status.tcl RUN_LOG_NAME_STEM=6_1_clip_status ECO_IN=6_0_release.odb \
 	  ECO_PARASITICS=6_0_release ECO_SDC=$(PROJECT_DIR)/constraints/func.sdc ECO_OUT=6_1_clip_status \
 	  ECO1_LEAF_CHOICE=$(ECO1_RESULTS)/eco1_leaf_choice.txt \
@@ -81,7 +85,7 @@ $(ECO1_STAMPS)/edit: $(RESULTS_DIR)/6_final.odb $(addprefix $(PROJECT_DIR)/eco/,
 
 # shift hold at the stitched scan inputs, then the release's finish (fill, reports, final database)
 $(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py \
-  $(PROJECT_DIR)/eco/wire_diff.py
+  $(PROJECT_DIR)/eco/wire_diff.py $(PROJECT_DIR)/eco/eco_route_nets.tcl
 	$(PYTHON) $(PROJECT_DIR)/eco/scan_chains.py --release $(RESULTS_DIR)/scan_chains.json \
 	  --chains $(ECO1_RESULTS)/eco1_chains.txt --out $(ECO1_RESULTS)/scan_chains.json
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_scan_hold.tcl RUN_LOG_NAME_STEM=6_2_scan_hold \

@@ -2,12 +2,14 @@
 
 Run under OpenROAD's Python (openroad -no_init -exit -python eco/wire_diff.py ...):
 
-  dump DB OUT.json         each net's pins and a digest of its wires and vias (shapes sorted, so that a wire
-                           written again in another order reads the same)
-  touched START.json DB    the nets of DB whose wires or pins differ from START.json's, one line a net:
+  dump DB OUT.json         each net's pins and two digests of its wires and vias: of the shapes as the wire
+                           lists them (sorted, each as often as listed) and of its geometry (each shape once)
+  touched START.json DB    the nets of DB whose pins or geometry differ from START.json's, one line a net:
                            "NAME new|pins|wires|unrouted"; with --routed FILE (one net name a line), the nets
-                           listed there are left out
-  count START.json DB      the counts of each kind, and the nets whose wires differ, for the frozen item's
+                           listed there are left out. A net written again with the same geometry (a shape
+                           listed twice, say) is not touched.
+  count START.json DB      the counts of each kind (new, pins, wires, rewritten: same geometry listed
+                           otherwise, unrouted), and every net that differs, for the frozen item's
                            nets_rerouted
 
 Supply nets and nets without pins are left out. Exits 1 when a database cannot be read.
@@ -28,9 +30,11 @@ def read_block(path):
     return chip.getBlock()
 
 
-def wire_digest(wire):
+def wire_digests(wire):
+    """A digest of the wire's shapes as listed (each shape as often as the wire holds it) and one of its
+    geometry (each shape once)."""
     if wire is None:
-        return ""
+        return "", ""
     shapes = []
     path_iter = odb.dbWirePathItr()
     path_iter.begin(wire)
@@ -45,7 +49,8 @@ def wire_digest(wire):
             else:
                 shapes.append(f"{shape.getTechLayer().getName()} {shape.xMin()} {shape.yMin()} {shape.xMax()} "
                               f"{shape.yMax()}")
-    return hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest()
+    return (hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest(),
+            hashlib.sha1("\n".join(sorted(set(shapes))).encode()).hexdigest())
 
 
 def nets(path):
@@ -57,7 +62,8 @@ def nets(path):
         pins += sorted(bterm.getName() for bterm in net.getBTerms())
         if len(pins) < 2:
             continue
-        table[net.getName()] = {"pins": pins, "wires": wire_digest(net.getWire()),
+        wires, geometry = wire_digests(net.getWire())
+        table[net.getName()] = {"pins": pins, "wires": wires, "geometry": geometry,
                                 "ndr": net.getNonDefaultRule() is not None}
     return table
 
@@ -79,8 +85,10 @@ def differences(start, after):
             result[name] = "unrouted"
         elif figures["pins"] != start[name]["pins"]:
             result[name] = "pins"
-        elif figures["wires"] != start[name]["wires"]:
+        elif figures["geometry"] != start[name]["geometry"]:
             result[name] = "wires"
+        elif figures["wires"] != start[name]["wires"]:
+            result[name] = "rewritten"
     return result
 
 
@@ -102,7 +110,7 @@ def main(argv):
             with open(argv[argv.index("--routed") + 1]) as handle:
                 left_out = {line.strip() for line in handle if line.strip()}
         for name in sorted(changed):
-            if name not in left_out:
+            if name not in left_out and changed[name] != "rewritten":
                 print(f"{name} {changed[name]}")
         print("WIRE_DIFF_DONE")
     elif command == "count":
@@ -111,7 +119,7 @@ def main(argv):
             kinds[kind] = kinds.get(kind, 0) + 1
         gone = sorted(set(start) - set(after))
         print(f"nets: start {len(start)}, after {len(after)}, gone {len(gone)}")
-        for kind in ("new", "pins", "wires", "unrouted"):
+        for kind in ("new", "pins", "wires", "rewritten", "unrouted"):
             print(f"{kind} {kinds.get(kind, 0)}")
         ndr = sum(1 for name, kind in changed.items() if after[name]["ndr"])
         print(f"differing nets with a non-default rule {ndr}")
