@@ -9,6 +9,7 @@
 # again whole from its global guides in the next pass, and listed with the reason; so is every net that takes
 # a diode. ::routed holds each routed net with its reason; STEM_routed.txt in the results lists them.
 set ::routed [dict create]
+set ::eco_pass_copies 0
 proc wire_diff {args} {
   if {[catch {exec [info nameofexecutable] -no_init -exit -python $::env(ECO_DIR)/wire_diff.py {*}$args 2>@1} output]} {
     error "ECO1: wire_diff.py $args failed: [string range $output end-2000 end]"
@@ -30,7 +31,8 @@ proc write_routed {stem} {
 # the nets that differ from the start and are not routed by the round, as a dict name -> kind
 proc touched_nets {stem start} {
   write_routed $stem
-  set copy $::env(RESULTS_DIR)/${stem}_pass.odb
+  # each pass's copy is kept for the run's record
+  set copy $::env(RESULTS_DIR)/${stem}_pass[incr ::eco_pass_copies].odb
   write_db $copy
   set touched [dict create]
   # database names carry backslashes, so the lines are split on spaces, not read as Tcl lists
@@ -40,7 +42,6 @@ proc touched_nets {stem start} {
       dict set touched [lindex $words 0] [lindex $words 1]
     }
   }
-  file delete $copy
   return $touched
 }
 

@@ -3,11 +3,12 @@
 Run under OpenROAD's Python (openroad -no_init -exit -python eco/wire_diff.py ...):
 
   dump DB OUT.json         each net's pins and two digests of its wires and vias: of the shapes as the wire
-                           lists them (sorted, each as often as listed) and of its geometry (each shape once)
+                           lists them (sorted, each as often as listed) and of its geometry (vias once each,
+                           each layer's rectangles joined into maximal runs along their tracks)
   touched START.json DB    the nets of DB whose pins or geometry differ from START.json's, one line a net:
                            "NAME new|pins|wires|unrouted"; with --routed FILE (one net name a line), the nets
-                           listed there are left out. A net written again with the same geometry (a shape
-                           listed twice, say) is not touched.
+                           listed there are left out. A net written again with the same geometry (a
+                           segment cut in two or listed twice, say) is not touched.
   count START.json DB      the counts of each kind (new, pins, wires, rewritten: same geometry listed
                            otherwise, unrouted), and every net that differs, for the frozen item's
                            nets_rerouted
@@ -30,6 +31,30 @@ def read_block(path):
     return chip.getBlock()
 
 
+def merged(rects):
+    """Rectangles of one layer as maximal runs: each rectangle taken as a run along its longer side, and runs on
+    the same track and of the same width that overlap or touch joined, so that a wire cut into more segments, or
+    listed twice, reads the same."""
+    runs = {}
+    for x0, y0, x1, y1 in rects:
+        if x1 - x0 >= y1 - y0:
+            runs.setdefault(("h", y0, y1), []).append((x0, x1))
+        else:
+            runs.setdefault(("v", x0, x1), []).append((y0, y1))
+    result = []
+    for key, spans in runs.items():
+        spans.sort()
+        start, end = spans[0]
+        for low, high in spans[1:]:
+            if low <= end:
+                end = max(end, high)
+            else:
+                result.append((*key, start, end))
+                start, end = low, high
+        result.append((*key, start, end))
+    return sorted(result)
+
+
 def wire_digests(wire):
     """A digest of the wire's shapes as listed (each shape as often as the wire holds it) and one of its
     geometry (each shape once)."""
@@ -49,8 +74,17 @@ def wire_digests(wire):
             else:
                 shapes.append(f"{shape.getTechLayer().getName()} {shape.xMin()} {shape.yMin()} {shape.xMax()} "
                               f"{shape.yMax()}")
+    layers = {}
+    vias = set()
+    for shape in shapes:
+        words = shape.split()
+        if words[0] == "via":
+            vias.add(shape)
+        else:
+            layers.setdefault(words[0], []).append(tuple(int(word) for word in words[1:]))
+    geometry = sorted(vias) + [f"{layer} {run}" for layer in sorted(layers) for run in merged(layers[layer])]
     return (hashlib.sha1("\n".join(sorted(shapes)).encode()).hexdigest(),
-            hashlib.sha1("\n".join(sorted(set(shapes))).encode()).hexdigest())
+            hashlib.sha1("\n".join(geometry).encode()).hexdigest())
 
 
 def nets(path):
