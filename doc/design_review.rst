@@ -419,3 +419,40 @@ was built.
        known, and the goal is set equal at both ends to that count from the
        edit's and the scan hold round's reports.
      - the ECO's ``signoff run`` with the goal passing
+
+What was run against rows R1 to R4 (run r27, on release 1.1's database of
+run r26; figures in its record):
+
+- R1: every router pass of the edit and of the scan hold round was
+  compared net by net with the round's start (``eco/wire_diff.py``). The
+  first pass touched 326 unchanged nets all over the die, the clock
+  trunk's among them, and a router pass on the unchanged release showed
+  why: the router reads 636 spacing markers at the trunk's non-default
+  rule in the released layout (which signoff's DRC does not hold; its
+  routing item notes that it holds such nets to the LEF's spacing) and
+  reroutes 290 nets, 189 of the trunk, to clear them. Routing the touched
+  nets again whole, as the row asks, moved 844 registers by more than
+  5 ps in each mode (first attempt, ``make eco1-clock-arrivals`` failing).
+  The second attempt gives each touched unchanged net its released wires
+  back after the last round unless they would lie beside a new shape of
+  the ECO (``eco/restore_wires.py``); the record lists each net restored
+  or kept, with the reason.
+- R2: ``make eco1-leaf-trial`` with no leaf allowed: every sink took a
+  copy of a leaf's driver, and no copy passed, since a copy of the 16x
+  leaf buffer moves its sibling registers by 9.6 to 30 ps against the
+  5 ps allowed. The fallback as written cannot serve this tree; the ECO
+  needed none (weakness listed).
+- R3: the leaf rule takes nets whose loads are register clock pins and the
+  tree's dummy loads, with every register below them, judged with every
+  new load connected and estimated, at the timer's resolution, with hold
+  at their registers before routing; round 1 passed in both modes.
+  ``make eco1-clock-arrivals`` excuses only the registers below the chosen
+  nets and lists them. It failed on release 1.2's ECO database (13,632
+  moves over 5 ps in the two modes), as a bad input.
+- R4: on release 1.2's ECO database ``eco/wire_diff.py`` counts 59 new
+  nets, 72 with changed pins and 121 with changed wires against the
+  release, 252 in all, signoff's ``nets_rerouted`` of run r26; of the 274
+  trunk nets routed again there, only 35 came out with other wires. The
+  revised ECO's count comes from ``eco1_nets_differing.rpt`` (written
+  after the restore), and ``signoff/baq_chip_eco1.toml`` bounds
+  ``nets_rerouted`` to it at both ends.

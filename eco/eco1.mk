@@ -84,13 +84,8 @@ $(ECO1_STAMPS)/edit: $(ECO1_STAMPS)/leaves $(addprefix $(PROJECT_DIR)/eco/,clip_
 	@mkdir -p $(dir $@) && touch $@
 
 # shift hold at the stitched scan inputs, then the release's finish (fill, reports, final database)
-# The router passes of both rounds reroute unchanged nets far from the edit, the clock trunk's among them: a pass
-# on the unchanged release finds spacing markers at the trunk's non-default rule and reroutes some 290 nets. So
-# after the scan hold round each unchanged net whose wires differ is given its released wires back
-# (eco/restore_wires.py), unless they would lie beside a new shape of the ECO; the count of nets that then differ
-# from the release (eco1_nets_differing.rpt) is the frozen item's nets_rerouted.
-$(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py \
-  $(PROJECT_DIR)/eco/wire_diff.py $(PROJECT_DIR)/eco/eco_route_nets.tcl $(PROJECT_DIR)/eco/restore_wires.py
+$(ECO1_STAMPS)/scan_hold: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl $(PROJECT_DIR)/eco/scan_chains.py \
+  $(PROJECT_DIR)/eco/wire_diff.py $(PROJECT_DIR)/eco/eco_route_nets.tcl
 	$(PYTHON) $(PROJECT_DIR)/eco/scan_chains.py --release $(RESULTS_DIR)/scan_chains.json \
 	  --chains $(ECO1_RESULTS)/eco1_chains.txt --out $(ECO1_RESULTS)/scan_chains.json
 	$(ECO1_RUN) RUN_SCRIPT=$(PROJECT_DIR)/eco/clip_scan_hold.tcl RUN_LOG_NAME_STEM=6_2_scan_hold \
@@ -98,15 +93,19 @@ $(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/edit $(PROJECT_DIR)/eco/clip_scan_hold.tcl
 	  ECO_OUT=6_2_scan_hold > $(ECO1_LOGS)/6_2_scan_hold.out 2>&1
 	grep -q ECO1_SCAN_HOLD_DONE $(ECO1_LOGS)/6_2_scan_hold.out
 	grep "^ECO1" $(ECO1_LOGS)/6_2_scan_hold.out
+	@mkdir -p $(dir $@) && touch $@
+
+# The router passes of both rounds reroute unchanged nets far from the edit, the clock trunk's among them: a pass
+# on the unchanged release finds spacing markers at the trunk's non-default rule and reroutes some 290 nets. So
+# after the scan hold round each unchanged net whose routing differs is given its released wires back
+# (eco/restore_wires.py), unless they would lie beside a new shape of the ECO; the count of nets that then differ
+# from the release (eco1_nets_differing.rpt) is the frozen item's nets_rerouted.
+$(ECO1_STAMPS)/layout: $(ECO1_STAMPS)/scan_hold $(PROJECT_DIR)/eco/restore_wires.py
 	$(OPENROAD) -no_init -exit -python $(PROJECT_DIR)/eco/restore_wires.py $(RESULTS_DIR)/6_final.odb \
 	  $(ECO1_RESULTS)/6_2_scan_hold.odb $(ECO1_RESULTS)/6_3_restored.odb $(ECO1_REPORTS)/eco1_restore.rpt \
-	  > $(ECO1_LOGS)/6_3_restore.out 2>&1
+	  $(RESULTS_DIR)/6_final.def $(ECO1_REPORTS)/eco1_nets_differing.rpt > $(ECO1_LOGS)/6_3_restore.out 2>&1
 	grep -q RESTORE_WIRES_DONE $(ECO1_LOGS)/6_3_restore.out
 	grep "^restore_wires" $(ECO1_LOGS)/6_3_restore.out
-	$(OPENROAD) -no_init -exit -python $(PROJECT_DIR)/eco/wire_diff.py count $(ECO1_RESULTS)/eco1_release_wires.json \
-	  $(ECO1_RESULTS)/6_3_restored.odb > $(ECO1_REPORTS)/eco1_nets_differing.rpt 2>&1
-	grep -q WIRE_DIFF_DONE $(ECO1_REPORTS)/eco1_nets_differing.rpt
-	grep -v "^net " $(ECO1_REPORTS)/eco1_nets_differing.rpt | grep -v "OpenROAD\|Features\|license"
 	cp $(ECO1_RESULTS)/6_3_restored.odb $(ECO1_RESULTS)/5_route.odb
 	cp $(ECO1_RESULTS)/6_0_release.sdc $(ECO1_RESULTS)/5_route.sdc
 	$(ECO1_ORFS) do-finish

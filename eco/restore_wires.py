@@ -1,15 +1,18 @@
 """Gives unchanged nets that the ECO's router passes touched their released wires back.
 
 Run under OpenROAD's Python:
-  openroad -no_init -exit -python eco/restore_wires.py RELEASE.odb ECO.odb OUT.odb REPORT
+  openroad -no_init -exit -python eco/restore_wires.py RELEASE.odb ECO.odb OUT.odb REPORT RELEASE.def COUNT
 
-A net is given its released wires back when its pins are those of the release and its geometry differs, and
+A net is given its released wires back when its pins are those of the release and its routing in DEF differs
+(DEF as OpenROAD writes it, patches included, which is how signoff's frozen item reads the layouts), and
 when no shape of its released wires comes within CLEAR of a new shape (one that the release's wires of the same
 net did not have) of a net that keeps the ECO's wires (a new net, a net whose pins changed, or a touched net that
 is not given back), or of a cell that the release does not hold; the test is repeated until no more nets are
-kept. The wires are copied path by path (eco/wire_diff.py's
-geometry digest of each copy must equal the release's). Writes OUT.odb and one line a net to REPORT:
-"restored NAME" or "kept NAME reason". Exits 1 when it cannot finish.
+kept. The wires are copied path by path, their patches (RECT) from the release's DEF written with its database,
+and eco/wire_diff.py's geometry digest of each copy, and its DEF statement, must equal the release's. Writes
+OUT.odb, one line a net to REPORT ("restored NAME" or "kept NAME reason"), and to COUNT the nets that then
+differ from the release (new, pins changed, routing changed), the count that signoff reports as nets_rerouted.
+Exits 1 when it cannot finish.
 """
 import os
 import sys
@@ -77,8 +80,42 @@ def pins(net):
     return names + sorted(bterm.getName() for bterm in net.getBTerms())
 
 
-def copy_wire(source, target_net, target_block):
-    """Decode the source wire and encode it into a new wire of target_net."""
+def def_nets(path):
+    """Each net's statement in a DEF's NETS section, as one line of words."""
+    nets = {}
+    words = []
+    in_nets = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if in_nets:
+                words += line.split()
+                if words and words[-1] == ";":
+                    nets[words[1]] = " ".join(words)
+                    words = []
+    if not nets:
+        raise RuntimeError(f"no NETS section read in {path}")
+    return nets
+
+
+def def_patches(text):
+    """The RECT offsets of a net's DEF statement, in the order written."""
+    words = text.split()
+    patches = []
+    for index, word in enumerate(words):
+        if word == "RECT":
+            if words[index + 1] != "(" or words[index + 6] != ")":
+                raise RuntimeError(f"RECT not read in {text[:80]}")
+            patches.append(tuple(int(value) for value in words[index + 2:index + 6]))
+    return patches
+
+
+def copy_wire(source, target_net, target_block, patches):
+    """Decode the source wire and encode it into a new wire of target_net, with the patches given."""
     tech = target_block.getDb().getTech()
     if target_net.getWire() is not None:
         odb.dbWire.destroy(target_net.getWire())
@@ -135,12 +172,11 @@ def copy_wire(source, target_net, target_block):
         elif code == odb.dbWireDecoder.VIA:
             junctions[decoder.getJunctionId()] = encoder.addVia(target_block.findVia(decoder.getVia().getName()))
         elif code == odb.dbWireDecoder.RECT:
-            # the decoder returns a patch's offsets through references that Python cannot pass: the patch is
-            # read as a shape of the wire and taken relative to the last point
-            patch = odb.dbShape()
-            source.getShape(decoder.getJunctionId(), patch)
-            encoder.addRect(patch.xMin() - point[0], patch.yMin() - point[1], patch.xMax() - point[0],
-                            patch.yMax() - point[1])
+            # The decoder returns a patch's offsets only through references, which its Python binding cannot
+            # pass, and the path iterator skips patches; they are taken, in order, from the release's DEF.
+            if not patches:
+                raise RuntimeError(f"{target_net.getName()}: more patches in the wire than in the release's DEF")
+            encoder.addRect(*patches.pop(0))
         elif code == odb.dbWireDecoder.ITERM:
             iterm = decoder.getITerm()
             inst = target_block.findInst(iterm.getInst().getName())
@@ -153,26 +189,46 @@ def copy_wire(source, target_net, target_block):
             raise RuntimeError(f"opcode {code} not handled")
         code = decoder.next()
     encoder.end()
+    if patches:
+        raise RuntimeError(f"{target_net.getName()}: {len(patches)} patches of the release's DEF not in the wire")
+
+
+def kinds(release_nets, eco_nets, release_pins, eco_pins):
+    """Each net of the ECO whose DEF statement differs from the release's: new, pins or routing."""
+    result = {}
+    for name, text in eco_nets.items():
+        if name not in release_nets:
+            result[name] = "new"
+        elif eco_pins.get(name) != release_pins.get(name):
+            result[name] = "pins"
+        elif text != release_nets[name]:
+            result[name] = "routing"
+    return result
 
 
 def main(argv):
-    if len(argv) != 4:
+    if len(argv) != 6:
         sys.exit(__doc__)
     import wire_diff
-    _, release = load(argv[0])
-    _, eco = load(argv[1])
+    release_path, eco_path, out_path, report_path, release_def, count_path = argv
+    _, release = load(release_path)
+    _, eco = load(eco_path)
     release_cells = {inst.getName() for inst in release.getInsts()}
+    release_nets = def_nets(release_def)
+    odb.write_def(eco, out_path + ".before.def")
+    eco_nets = def_nets(out_path + ".before.def")
+    release_pins = {net.getName(): pins(net) for net in release.getNets()}
+    eco_pins = {net.getName(): pins(net) for net in eco.getNets()}
     candidates = {}
     blockers = {}
-    for net in eco.getNets():
-        if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+    for name, kind in kinds(release_nets, eco_nets, release_pins, eco_pins).items():
+        net = eco.findNet(name)
+        if net is None or net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
             continue
-        old = release.findNet(net.getName())
-        if old is None or pins(old) != pins(net):
-            blockers[net.getName()] = "changed"
-            continue
-        if wire_diff.wire_digests(old.getWire())[1] != wire_diff.wire_digests(net.getWire())[1]:
-            candidates[net.getName()] = old
+        if kind == "routing":
+            candidates[name] = release.findNet(name)
+        else:
+            blockers[name] = kind
     grid = Grid()
 
     def block(name):
@@ -211,14 +267,31 @@ def main(argv):
             lines.append(f"kept {name} {kept[name]}")
             continue
         net = eco.findNet(name)
-        copy_wire(old.getWire(), net, eco)
+        copy_wire(old.getWire(), net, eco, def_patches(release_nets[name]))
         if wire_diff.wire_digests(net.getWire())[1] != wire_diff.wire_digests(old.getWire())[1]:
             raise RuntimeError(f"the copy of {name} differs from the release's wires")
         lines.append(f"restored {name}")
-    odb.write_db(eco.getDb(), argv[2])
-    with open(argv[3], "w") as handle:
+    odb.write_db(eco.getDb(), out_path)
+    with open(report_path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"restore_wires: {len(candidates) - len(kept)} nets given their released wires back, {len(kept)} kept")
+    # the nets that still differ from the release, each net's DEF statement compared as signoff's frozen item
+    # reads the layouts
+    odb.write_def(eco, out_path + ".after.def")
+    after = kinds(release_nets, def_nets(out_path + ".after.def"), release_pins,
+                  {net.getName(): pins(net) for net in eco.getNets()})
+    restored = [line.split()[1] for line in lines if line.startswith("restored")]
+    still = [name for name in restored if name in after]
+    if still:
+        raise RuntimeError(f"{len(still)} restored nets still differ from the release's DEF: {still[:5]}")
+    counts = {kind: sum(1 for value in after.values() if value == kind) for kind in ("new", "pins", "routing")}
+    with open(count_path, "w") as handle:
+        handle.write(f"nets that differ from the release: {len(after)} ({counts['new']} new, {counts['pins']} with "
+                     f"changed pins, {counts['routing']} with changed routing)\n")
+        for name in sorted(after):
+            handle.write(f"net {name} {after[name]}\n")
+    print(f"restore_wires: {len(after)} nets differ from the release: {counts['new']} new, {counts['pins']} with "
+          f"changed pins, {counts['routing']} with changed routing")
     print("RESTORE_WIRES_DONE")
 
 
