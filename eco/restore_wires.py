@@ -11,10 +11,12 @@ is not given back), or of a cell that the release does not hold; the test is rep
 kept. The wires are copied path by path, their patches (RECT) from the release's DEF written with its database,
 and eco/wire_diff.py's geometry digest of each copy, and its DEF statement, must equal the release's. Writes
 OUT.odb, one line a net to REPORT ("restored NAME" or "kept NAME reason"), and to COUNT the nets that then
-differ from the release (new, pins changed, routing changed), the count that signoff reports as nets_rerouted.
+differ from the release (new, pins changed, routing changed; a statement whose connections or route pieces only
+come in another order counts as unchanged), the count that signoff reports as nets_rerouted.
 Exits 1 when it cannot finish.
 """
 import os
+import re
 import sys
 
 import odb
@@ -193,15 +195,25 @@ def copy_wire(source, target_net, target_block, patches):
         raise RuntimeError(f"{target_net.getName()}: {len(patches)} patches of the release's DEF not in the wire")
 
 
-def kinds(release_nets, eco_nets, release_pins, eco_pins):
-    """Each net of the ECO whose DEF statement differs from the release's: new, pins or routing."""
+def canonical(text):
+    """A net's DEF statement with its connections and its route pieces (between NEW) each sorted, since the
+    order in which a writer lists them carries nothing: signoff's nets_rerouted does not count a net whose
+    pieces only come in another order (net18827 in run r27)."""
+    head, _, route = text.partition(" + ROUTED ")
+    return sorted(re.findall(r"\( \S+ \S+ \)", head)), re.sub(r"\( \S+ \S+ \)", "", head), \
+        sorted(piece.strip() for piece in route.rstrip(" ;").split(" NEW "))
+
+
+def kinds(release_nets, eco_nets, release_pins, eco_pins, ordered=True):
+    """Each net of the ECO whose DEF statement differs from the release's: new, pins or routing. With
+    ordered false, a statement that differs only in the order of its connections or route pieces is the same."""
     result = {}
     for name, text in eco_nets.items():
         if name not in release_nets:
             result[name] = "new"
         elif eco_pins.get(name) != release_pins.get(name):
             result[name] = "pins"
-        elif text != release_nets[name]:
+        elif text != release_nets[name] and (ordered or canonical(text) != canonical(release_nets[name])):
             result[name] = "routing"
     return result
 
@@ -278,12 +290,15 @@ def main(argv):
     # the nets that still differ from the release, each net's DEF statement compared as signoff's frozen item
     # reads the layouts
     odb.write_def(eco, out_path + ".after.def")
-    after = kinds(release_nets, def_nets(out_path + ".after.def"), release_pins,
-                  {net.getName(): pins(net) for net in eco.getNets()})
+    after_nets = def_nets(out_path + ".after.def")
+    after_pins = {net.getName(): pins(net) for net in eco.getNets()}
+    after = kinds(release_nets, after_nets, release_pins, after_pins)
     restored = [line.split()[1] for line in lines if line.startswith("restored")]
     still = [name for name in restored if name in after]
     if still:
         raise RuntimeError(f"{len(still)} restored nets still differ from the release's DEF: {still[:5]}")
+    # the count as signoff's frozen item counts it: the order of a statement's pieces left out
+    after = kinds(release_nets, after_nets, release_pins, after_pins, ordered=False)
     counts = {kind: sum(1 for value in after.values() if value == kind) for kind in ("new", "pins", "routing")}
     with open(count_path, "w") as handle:
         handle.write(f"nets that differ from the release: {len(after)} ({counts['new']} new, {counts['pins']} with "
