@@ -168,3 +168,205 @@ memories, ``clknet_2_3_0_clk_core_in`` and ``_regs`` beside the new load on
 ``clknet_5_26_0_sample_clock_regs``, two of lane V's scalar clocks beside a
 diode and the new cells, three ring and sample leaves at the status
 registers, ``clock_split_net17858``) and 32 data nets.
+
+The final database (``make eco1`` exit 0 at 18:35, GDS included):
+``6_final.odb`` SHA-1 ``d4322be44c3a562bbd30``; release 1.1's
+``5_2_route.odb`` ``9d507ad33e1e164d9c0c`` and ``6_final.odb``
+``760a0ede46dc5cbb9fd1`` read again at the end, unchanged. Cells added
+65: the edit's 56, 6 antenna diodes (12 in release 1.2), 3 delay cells;
+346 fill cells gave way (``eco/fill_given_way.txt`` written again by
+``make eco1-fill-list``).
+
+A first try of the restore (commit 7eb5b08) copied the patches (``RECT``)
+wrongly: the decoder gives a patch's offsets only through references,
+which its Python binding cannot pass, and the path iterator skips patches,
+so the geometry check did not see the loss; signoff's frozen item, which
+compares each net's DEF statement, read 425 nets rerouted. Commit 84b26a6
+takes the patches from the release's DEF and compares DEF statements, as
+signoff does; its database is the one above.
+
+Clock arrivals (``make eco1-clock-arrivals``)
+---------------------------------------------
+
+Release 1.1's and the ECO's final databases, slow corner, each with its own
+extraction, from the clock's pad, ``--limit 0.005`` with the leaf choice:
+
+.. code-block:: text
+
+   func  before: 6531 registers, earliest 2.565 ns, latest 3.100 ns, skew 0.535 ns
+   func  after:  6531 registers, earliest 2.566 ns, latest 3.103 ns, skew 0.538 ns
+   func: common registers moved -2.2 to +7.5 ps (median +1.0 ps)
+   func: 33 registers moved by more than 5.0 ps; 0 registers below the 6 nets that took a new load
+   shift before: 7738 registers, earliest 2.565 ns, latest 3.117 ns, skew 0.552 ns
+   shift after:  7746 registers, earliest 2.566 ns, latest 3.118 ns, skew 0.552 ns
+   shift: common registers moved -2.3 to +17.6 ps (median +1.0 ps)
+   shift: 119 registers moved by more than 5.0 ps; 46 registers below the 6 nets that took a new load
+   FAIL: 152 register clock arrivals moved by more than 5.0 ps
+
+The check measures ``clk_core``'s registers, as ``make clock-tree`` does,
+so in ``func`` the sample and ring registers on the chosen leaves are not
+in it; in shift all 46 below the six nets are listed with their moves
+(``clknet_5_19_0``: 23, ``clknet_5_26_0``: 9, ``clknet_leaf_37``: 6,
+``clknet_leaf_89``: 4, up to +16.7 ps, ``clknet_leaf_38`` and
+``clknet_leaf_6``: 2 each). The registers that moved by more than 5 ps
+sit below lane H's gated clocks (``u_tcq_i.block_clk``: 34,
+``u_block_metadata_queue`` allocate and push clocks: 86), three
+``clk_core_in_regs`` leaves (28) and ``eco_clock_net19698`` (4); their
+trunk nets are among the 11 clock nets that the restore kept, beside the
+ECO's new cells (``clknet_2_0_0_clk_core_in`` beside lane H's sign gate
+past the survivor memories' open end). The check failed, as a bad input
+should, on release 1.2's ECO database (13,632 moves over 5 ps in the two
+modes, lane H's trellis clocks up to -49 ps), and on this run's first
+attempt (844 in each mode).
+
+Target missed after two attempts; best figure 152 moves (33 and 119), from
+-2.3 to +17.6 ps. Cause: the kept clock nets, rerouted by the router beside
+new cells. A third attempt would give the clock nets precedence (restore
+them first and route the data nets that then meet them again), or site
+lane H's sign gate away from the trunk; it was not run in this session.
+
+The estimate of the leaf rule does not bound the routed move: it gave
+0.9 ps (functional) and 2.7 ps (shift) on ``clknet_leaf_89`` for three
+loads, where the routed database shows +16.7 ps, as release 1.2's did
+(16.1 ps). A weakness.
+
+Chosen leaves measured again (``make eco1-leaf-measure``, typical corner,
+``6_final.spef``):
+
+.. code-block:: text
+
+   ECO1 leaf clknet_5_19_0_sample_clock_regs: 6 loads, slowest clock pin edge at typical 0.0440 ns: passes
+   ECO1 leaf clknet_5_26_0_sample_clock_regs: 7 loads, slowest clock pin edge at typical 0.0449 ns: passes
+   ECO1 leaf clknet_leaf_37_ring_clock: 8 loads, slowest clock pin edge at typical 0.0243 ns: passes
+   ECO1 leaf clknet_leaf_38_ring_clock: 4 loads, slowest clock pin edge at typical 0.0282 ns: passes
+   ECO1 leaf clknet_leaf_6_sample_clock_regs: 4 loads, slowest clock pin edge at typical 0.0221 ns: passes
+   ECO1 leaf clknet_leaf_89_sample_clock_regs: 8 loads, slowest clock pin edge at typical 0.0317 ns: passes
+   ECO1 leaves measured: 6, failing: 0
+
+Fallback and leaf checks seen to fail
+-------------------------------------
+
+``make eco1-leaf-measure ECO1_LEAF_SLEW=0.03`` on the final database
+failed (exit 2) on three leaves (``clknet_5_19_0`` 0.0440 ns,
+``clknet_5_26_0`` 0.0449 ns, ``clknet_leaf_89`` 0.0317 ns), as a bad bound
+should; with the default bound it passed again.
+
+Sign-off (partial)
+------------------
+
+``signoff run signoff/baq_chip_eco1.toml --only`` every check but ``drc``
+at commit 41b47e3, on the final database above (default output folder).
+The DRC (about 4 h 30 min on this machine, its ``extra0`` partition on one
+core) was not run, so this is no sign-off; the full ``--record`` run of
+the Done-when was not made.
+
+.. code-block:: text
+
+   PASS  lock 2 of 2; design 14 of 14; bench 15 of 15; coverage 3 of 3; size 2 of 2
+   PASS  structure 6 of 6; placement 3 of 3; antenna 1 of 1; parasitics 3 of 3
+   PASS  electrical 19 of 19; slack 36 of 36; grid 11 of 11; corners 12 of 12
+   PASS  crossings 7 of 7; constrained 19 of 19; clocks 13 of 13; exceptions 3 of 3
+   PASS  sdc 22 of 22; equiv 6 of 6; mutants 2 of 2; macros 19 of 19; gatesim 20 of 20
+   PASS  frozen 7 of 7 (note: clock_tree: frozen.except allows 8 changes)
+   PASS  power 5 of 5; ir 2 of 2; rtl 7 of 7; lvs 25 of 25
+   OPEN  routing 5 of 6 items passed (top_layer: the tool row)
+   FAIL  goals 10 of 11 items passed
+         fail nets_rerouted/min: 173 (at least 174)
+   SIGNOFF FAIL baq_chip_eco1 (not signed off): 27 passed; failed: goals; open: routing;
+     not applicable: rebuilt, levels, faults; not run: drc, record
+
+The goal had been set to the restore step's count of DEF statements that
+differ (174). Signoff's own DEF files of the frozen item differ in the same
+174 statements, and one of them (``net18827``) only in the order of its
+route pieces, which signoff does not count. Commit 291415b sorts the
+pieces in the count and sets the goal to 173; the nets given back are
+chosen as before. (filled below: the rerun of the restore step and the
+goal)
+
+Before and after
+----------------
+
+Release 1.1 (run r18, the same in r26), release 1.2's ECO (run r26) and the
+revised ECO (this run; partial sign-off, no DRC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ECO, release 1.2
+     - Revised ECO
+   * - cells added (frozen item; netlist, no fill or diodes)
+     - 
+     - 59
+     - 59
+   * - antenna diodes, delay cells
+     - 
+     - 12, 3
+     - 6, 3
+   * - nets rerouted (frozen item)
+     - 
+     - 252
+     - 173
+   * - setup, func, slow
+     - +0.369 ns
+     - +0.368 ns
+     - +0.365 ns
+   * - hold, every mode and corner
+     - +0.076 ns
+     - +0.085 ns
+     - +0.075 ns
+   * - skew and insertion, ``func`` (project check)
+     - 0.535, 3.100 ns
+     - 0.551, 3.087 ns
+     - 0.538, 3.103 ns
+   * - skew and insertion, ``shift`` (project check)
+     - 0.552, 3.117 ns
+     - 0.582, 3.118 ns
+     - 0.552, 3.118 ns
+   * - release registers moved over 5 ps (func / shift)
+     - 
+     - 6,531 / 7,101
+     - 33 / 119
+   * - clock-pin slew at typical (limit 150 ps)
+     - 143.4 ps
+     - 143.4 ps
+     - 147.1 ps (``u_lane_h.u_sample_capture.pad_i[2]``)
+   * - signoff's skew and latency
+     - 0.549, 3.093 ns
+     - 0.580, 3.074 ns
+     - 0.549, 3.095 ns
+   * - IR drop, VDD / VSS; at 1.25 times (``make ir-margin``)
+     - 0.669% / 0.627%; 0.836%
+     - 0.670% / 0.627%; 0.837%
+     - 0.670% / 0.627%; 0.837%
+   * - power on ``test=virus``
+     - 132.62 mW
+     - 132.72 mW
+     - 132.72 mW
+   * - DRC (main and extra rules, density)
+     - clean
+     - clean
+     - not run
+   * - LVS
+     - 25 of 25
+     - 25 of 25
+     - 25 of 25
+
+The worst clock-pin slew rose by 3.7 ps at a lane H sample register; its
+leaf is not one that took a new load, and was not traced in this run.
+
+Project checks
+--------------
+
+``make eco1-checks`` at commit 06f3610 (exit 2): fill list the same as
+the committed one (written from this run), floorplan PASS (140 crossing
+nets, as release 1.1's final database) and its bad case failing, the clip
+case PASS on the final netlist and FAIL on the release's, leaf measure
+PASS, scan shift PASS (4 chains, 3,938 shift cycles), four-state PASS,
+clock tree PASS (insertion 3.118 ns, skew 0.552 ns, worst of both
+modes), output window PASS (1.011 and 1.711 ns), virus power PASS
+(133.559 against 122.290 mW, ratio 1.092), signal layers PASS;
+``eco1-clock-arrivals`` FAIL (152 moves); ``ir-margin`` could not read the
+sign-off's report, which the partial sign-off was still writing, and
+passed when run again after it (0.837% at 1.25 times the virus power).

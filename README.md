@@ -18,13 +18,16 @@ buffer in the southeast corner, and the pad ring. `make route-image` draws it.
 
 ## Status
 
-**Release 1.2 is declared: SIGNOFF OPEN, not signed off while signoff's
-tool row stands.** It is release 1.1's routed database with the first ECO
-(input clipping status bits 134 and 135, below). Its design, flow and ECO
-are those of commit 287f158; the documents of release 1.2 are those of the
-commit that carries this text. Its figures come from run r26
+**Release 1.2 stays the declared release: SIGNOFF OPEN, not signed off
+while signoff's tool row stands.** Release 1.3, the first ECO revised so
+that it leaves the clock tree as released, is built (run r27, below) but
+not declared: its full `signoff run --record` has not run (its DRC alone
+takes about 4 h 30 min on this machine, longer than was left of the
+session), and one of its targets is missed. Release 1.2's design, flow and
+ECO are those of commit 287f158, and its figures come from run r26
 (`runs/r26_clean_signoff_two_configs.rst`): `make signoff` from a clean
-checkout of 287f158 with an empty build folder, on 8 threads.
+checkout of 287f158 with an empty build folder, on 8 threads. The last
+clean `make signoff` of the whole target is run r26; none was run for 1.3.
 
 Run r26 did not end in one invocation. The first, started at 23:04, built
 every stage of both configurations and was stopped by the session's end
@@ -36,7 +39,7 @@ sign-offs and every project check to their end (make exited 0 at
 12:58). The condition of one invocation from an empty folder is thus met
 only in this split form: on this machine, now about 2.5 times slower than
 for run r18, the whole target takes about 11 to 12 hours, longer than a
-session.
+session. Release 1.2 in run r26:
 
 - Release 1.1 came out of run r26 unchanged: route hash
   `9d507ad33e1e164d9c0c`, every ECO round's database and `6_final.odb`
@@ -69,29 +72,84 @@ session.
   annotating 100% of pins), and `make handoff-check-bad` failed on each of
   the nine spoilt views.
 
-Release 1.2 against release 1.1 (both from run r26; release 1.1's equal
-run r18's):
+**Release 1.3 (run r27, commit 84b26a6 for its database, `runs/r27_eco1_revision.rst`).**
+`make eco1` in run r26's checkout and build folder, on release 1.1's
+database of r26 (`5_2_route.odb` `9d507ad33e1e164d9c0c`, `6_final.odb`
+`760a0ede46dc5cbb9fd1`, read again at the end of the run), with the
+procedures of design review rows R1 to R4: the leaf rule judges each new
+clock sink's net with every new load connected and estimated, in both
+modes, with the registers below it; the edit and the scan hold round route
+what they change and compare every net after each router pass; and, as a
+second attempt after the plan's method moved 844 registers by more than
+5 ps, each unchanged net that a router pass rerouted gets its released
+wires back unless they would lie beside a new shape of the ECO (308 nets
+back, 44 kept). The ECO's `6_final.odb` has SHA-1 `d4322be44c3a562bbd30`.
 
-| Figure | Release 1.1 | Release 1.2 (ECO) |
-|---|---|---|
-| placed cells (fill out) | 69,849 | 69,920 (56 edit cells, 12 diodes, 3 delay cells) |
-| registers | 7,738 | 7,746 |
-| setup, func, slow | +0.369 ns | +0.368 ns |
-| hold, every mode and corner | +0.076 ns | +0.085 ns |
-| clock skew, project check (func / shift) | 0.535 / 0.552 ns | 0.551 / 0.582 ns |
-| clock insertion, project check (func / shift) | 3.100 / 3.117 ns | 3.087 / 3.118 ns |
-| clock skew and latency, signoff's measure | 0.549 ns, 3.093 ns | 0.580 ns, 3.074 ns |
-| clock-pin slew at typical (150 ps) | 143.4 ps | 143.4 ps |
-| port skew | 0.350 ns | 0.353 ns |
-| power on `test=virus` (typical) | 132.62 mW | 132.72 mW |
-| static IR drop, VDD / VSS | 0.669% / 0.627% | 0.670% / 0.627% |
-| DRC (main and extra rules, density) | clean | clean |
-| LVS | 25 of 25 | 25 of 25 |
+- `make clock-tree`'s measure, from `make eco1-clock-arrivals`: skew
+  0.552 ns in shift and 0.538 ns in `func`, insertion 3.118 ns and
+  3.103 ns, against release 1.1's 0.552, 0.535, 3.117 and 3.100 ns
+  (release 1.2: 0.582 and 0.551 ns).
+- **Missed: the 5 ps target** of `make eco1-clock-arrivals`: 119 release
+  registers in shift and 33 in `func` moved by more than 5 ps (from -2.3
+  to +17.6 ps, median +1.0 ps), beside the 46 below the nets that took a
+  new load; release 1.2's ECO moved 13,632 in the two modes. The cause:
+  11 clock nets that the router rerouted beside the ECO's new cells keep
+  their new wires (among them `clknet_2_0_0_clk_core_in`, beside lane H's
+  sign gate past the survivor memories). Two attempts were made; a third
+  is open (see "What is open").
+- The chosen leaves measured on the routed database: 22 to 45 ps of
+  clock-pin slew at typical, 8 loads at most (`make eco1-leaf-measure`).
+- signoff's frozen item with the clock tree kept (the eight new
+  registers excepted): 7 of 7; cells added 59, moved 0, removed 0,
+  `nets_rerouted` 174, equal to the ECO's own report, which the new goal
+  holds at both ends.
+- The fallback's trial (`make eco1-leaf-trial`): no copy of a leaf's
+  16x driver kept its sibling registers within 5 ps (9.6 to 30 ps), so
+  the fallback as written cannot serve this tree; the ECO needed none.
+- `signoff run signoff/baq_chip_eco1.toml --only` every check but `drc`
+  (run r27, commit 41b47e3, default output folder): SIGNOFF FAIL, 27
+  passed, open only the tool row `routing:top_layer`, failed `goals` on
+  `nets_rerouted` alone (173 against the 174 that the ECO's report then
+  gave; the report now sorts each DEF statement's pieces as signoff does,
+  and the goal is 173, commit 291415b); frozen 7 of 7, LVS 25 of 25, RTL
+  8,711 of 8,712 registers proved (one on random runs), setup +0.365 ns,
+  hold +0.075 ns, clock-pin slew 147.1 ps at
+  `u_lane_h.u_sample_capture.pad_i[2]` (release 143.4 ps; limit 150),
+  power 132.72 mW, IR 0.670% / 0.627%. DRC was not run.
+- Project checks on the ECO's database (`make eco1-checks`): fill list,
+  floorplan (and its bad case), clip case on the final netlist (and its
+  failure on the release's), leaf measure, scan shift (1,936/1,936/
+  1,937/1,937), four-state, clock tree (0.552 ns, 3.118 ns), output window
+  (1.011 and 1.711 ns margins), virus power (133.56 against 122.29 mW)
+  and signal layers pass; `make ir-margin` passes (0.837%, run after the
+  sign-off wrote its report); `make eco1-clock-arrivals` fails (above).
 
-The skew rose because the ECO routes the clock trunk's 274 nets again,
-which made two trunk stages faster and lane H's trellis clocks earlier;
-no new flop sets either end (`make eco1-clock-arrivals`, design review
-row E2). 18 ps of the 0.6 ns limit are left in shift.
+Releases 1.1 and 1.2 (both from run r26; release 1.1's equal run r18's)
+and the revised ECO of run r27 (release 1.3, not declared; partial
+sign-off without DRC):
+
+| Figure | Release 1.1 | Release 1.2 (ECO, r26) | Revised ECO (r27) |
+|---|---|---|---|
+| placed cells (fill out) | 69,849 | 69,920 (56 edit cells, 12 diodes, 3 delay cells) | 69,914 (56, 6 diodes, 3 delay cells) |
+| registers | 7,738 | 7,746 | 7,746 |
+| cells added / moved / removed (frozen item) | | 59 / 0 / 0 | 59 / 0 / 0 |
+| nets rerouted (frozen item) | | 252 | 173 |
+| setup, func, slow | +0.369 ns | +0.368 ns | +0.365 ns |
+| hold, every mode and corner | +0.076 ns | +0.085 ns | +0.075 ns |
+| clock skew, project check (func / shift) | 0.535 / 0.552 ns | 0.551 / 0.582 ns | 0.538 / 0.552 ns |
+| clock insertion, project check (func / shift) | 3.100 / 3.117 ns | 3.087 / 3.118 ns | 3.103 / 3.118 ns |
+| release registers moved over 5 ps (func / shift) | | 6,531 / 7,101 | 33 / 119 |
+| clock skew and latency, signoff's measure | 0.549 ns, 3.093 ns | 0.580 ns, 3.074 ns | 0.549 ns, 3.095 ns |
+| clock-pin slew at typical (150 ps) | 143.4 ps | 143.4 ps | 147.1 ps |
+| port skew | 0.350 ns | 0.353 ns | 0.349 ns |
+| power on `test=virus` (typical) | 132.62 mW | 132.72 mW | 132.72 mW |
+| static IR drop, VDD / VSS | 0.669% / 0.627% | 0.670% / 0.627% | 0.670% / 0.627% |
+| DRC (main and extra rules, density) | clean | clean | not run |
+| LVS | 25 of 25 | 25 of 25 | 25 of 25 |
+
+Release 1.2's skew rose because its ECO routed the clock trunk's 274 nets
+again; the revision keeps the trunk but for 11 clock nets beside the new
+cells (`make eco1-clock-arrivals`, design review rows E2 and R1).
 
 Release 1.1 (run r18, `make signoff` from a clean checkout of 9c8cab8,
 RTL frozen at be9a534) stays the base of every ECO: `make gds` rebuilds
@@ -128,18 +186,30 @@ What is open, and why:
 - **Goals**: macro crossings at placement stand at 136 nets against the
   goal of none (held by the floorplan check so that they cannot grow). Run
   r18's record lists them by macro and kind.
-- **ECO weaknesses** (design review, rows E2 and E4): the leaf rule reads
-  clock-pin slew at 10 ps resolution and does not predict it after the new
-  load, and has no leaf-buffer fallback (the script stops instead); the
-  trunk's second route is not held to the release's arrivals.
+- **Release 1.3 (issue of the revised ECO)**: not declared. Its full
+  `signoff run --record` (DRC included) and `make handoff` checks on its
+  database remain to be run; its 5 ps target on register clock arrivals
+  is missed after two attempts (152 registers, up to +17.6 ps; cause: 11
+  clock nets rerouted beside the new cells; a third attempt would give the
+  clock nets precedence or move lane H's sign gate away from the trunk).
+- **ECO weaknesses** (design review, rows E2, R1 to R3): the leaf rule's
+  estimate does not bound the routed move (2.7 ps estimated, 16.7 ps
+  routed on `clknet_leaf_89` for three loads); the fallback copy of a 16x
+  leaf driver moves its siblings by 10 to 30 ps, so it cannot pass its own
+  5 ps bound on this tree; the router reroutes trunk nets for spacing
+  markers at the trunk's non-default rule in the released layout, which
+  the ECO undoes by giving their released wires back; the revised ECO
+  raised the worst clock-pin slew from 143.4 to 147.1 ps (limit 150).
 - **One-invocation run**: see above; the whole target takes longer than a
   session on this machine as it is now.
 - `make eco1-floorplan` rebuilds the flow settings when pointed at another
   checkout's build folder (not an issue inside one checkout).
 
-## First ECO (release 1.2)
+## First ECO (releases 1.2 and 1.3)
 
-The first ECO adds the input clipping status bits `h_clip` (ring bit 134)
+At this commit `make eco1` (and `make signoff`) builds the revised first
+ECO of run r27 (release 1.3, not declared); release 1.2's ECO is rebuilt
+from commit 287f158. The first ECO adds the input clipping status bits `h_clip` (ring bit 134)
 and `v_clip` (bit 135), sticky flags of a full-scale sample taken into a
 line (`doc/interface.rst`). It is made on the routed and signed-off
 database of release 1.1, as `FLOW_VARIANT` `eco1` of the same flow, so that
@@ -149,21 +219,29 @@ the frozen RTL and scripts still rebuild the release:
   copy of the frozen tree by `make eco-tree`. The patched bench adds the
   clip case (`+test=clip`). CI builds the copy, checks that a moved tree
   stops it, and runs the patched model, cases, lock, design and bench.
-- `eco/clip_status.tcl` adds the 56 cells of the patched RTL (8 scan flops
-  and 48 gates) in free sites beside the logic that they join, on clock
-  leaves chosen by rule, in the chains by a balanced assignment, and routes
-  only the changed nets with the trunk's. `eco/clip_scan_hold.tcl` mends
-  shift hold at the stitched scan inputs (3 delay cells). The 357 fill
-  cells that gave way are listed in `eco/fill_given_way.txt`, since
-  signoff's frozen item compares netlists without fill. `make eco1` runs
-  the ECO on a built release, and `make signoff` runs it beside the
-  release's sign-off.
+- `eco/clock_leaves.tcl` (the leaf rule) chooses each new clock sink's
+  net in both modes, with every new load connected and estimated, before
+  the edit; `eco/clip_status.tcl` adds the 56 cells of the patched RTL (8
+  scan flops and 48 gates) in free sites beside the logic that they join,
+  in the chains by a balanced assignment, and routes the nets that it
+  changes (`eco/eco_route_nets.tcl`: every net compared after each router
+  pass by `eco/wire_diff.py`, each touched net routed again whole).
+  `eco/clip_scan_hold.tcl` mends shift hold at the stitched scan inputs
+  (3 delay cells), and `eco/restore_wires.py` then gives each unchanged net
+  that a router pass rerouted its released wires back unless they would
+  lie beside a new shape. In release 1.2 the trunk's 274 nets were routed
+  again instead. The fill cells that gave way (346 in r27, 357 in r26) are
+  listed in `eco/fill_given_way.txt`, since signoff's frozen item compares
+  netlists without fill. `make eco1` runs the ECO on a built release, and
+  `make signoff` runs it beside the release's sign-off.
 - `signoff/baq_chip_eco1.toml` includes the locked limits of its name and
-  freezes ports, pins, pin order, outline and placement against the
-  released database, with goals on cells added, moved and removed.
+  freezes ports, pins, pin order, outline, placement and the clock tree
+  (its eight new registers excepted) against the released database, with
+  goals on cells added, moved and removed and on nets rerouted.
 - The runs that built it: r20 (patch), r21 to r23 (layout; a ninth load
   and a macro crossing mended), r25 (per-gate siting, the database that
-  r26 rebuilt), r24 and r26 (`make signoff` from clean checkouts).
+  r26 rebuilt), r24 and r26 (`make signoff` from clean checkouts); r27
+  (the revision, release 1.3).
 
 `make handoff` builds the views from the ECO's database (release 1.2) and
 its signoff output. Release 1.1's views come from `make handoff
@@ -224,7 +302,7 @@ and is not committed.
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
 | `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; stages are stamped by content, so a second call in the same build folder redoes only the sign-offs and checks. Run r26 on 8 threads: 4 h 24 min to the release's GDS, then about 5 h 40 min of the two sign-offs side by side (each DRC about 4 h 30 min, its partition `extra0` on one core) and the checks; run r18, on the machine before it slowed, took 1 h 44 min to the GDS and 1 h 46 min of the release's sign-off |
-| `make eco1` | on a built release: the patched tree, its synthesis, the ECO's edit, route and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it; `make eco1-clock-arrivals` compares its register clock arrivals with the release's (an analysis) |
+| `make eco1` | on a built release: the patched tree, its synthesis, the leaf rule in both modes, the ECO's edit and scan hold round with their routing, the return of released wires, finish and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it; `make eco1-clock-arrivals` fails when a release register off the chosen leaves moves by more than 5 ps, `make eco1-leaf-measure` measures the chosen leaves on the routed database, `make eco1-leaf-trial` runs the leaf rule's fallback with no leaf allowed |
 | `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
 ## Documents
