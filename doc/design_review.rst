@@ -343,6 +343,14 @@ database of run r25, commit 705c273, unless named):
   still 42 ps before the latest. A weakness stands: the trunk's second
   route is not held to the release's arrivals, so an ECO can move the skew
   by tens of picoseconds, and 18 ps of the 0.6 ns limit are left in shift.
+  The revision (run r27, rows R1 to R4) takes the same six nets by the
+  revised rule and keeps the trunk but for 11 clock nets beside the new
+  cells: skew 0.552 ns in shift and 0.538 ns in ``func`` (release 0.552
+  and 0.535 ns), insertion 3.118 and 3.103 ns; 152 release registers still
+  move by more than 5 ps (target missed, listed in run r27's record), and
+  the worst clock-pin slew rose from 143.4 to 147.1 ps. The rule's slew is
+  now read at the timer's resolution with the new loads connected, and a
+  fallback is written (row R2), which could not pass on this tree.
 - E3: the lock item passed on the patched tree in run r20 and in the full
   signoff run of r25. The pending row ``baq_chip_eco1:routing:top_layer``
   was honoured (item OPEN).

@@ -1390,3 +1390,7 @@ run r26:
   over 100 um, against the goal of none;
 - the ECO's clock skew of 0.582 ns in shift (limit 0.6 ns; release 1.1:
   0.552 ns), which the trunk's second route raised (design review, row E2).
+  The revised ECO of run r27 (release 1.3, not declared; these views are
+  not written from it) keeps the skew at 0.552 ns but moves 152 release
+  registers by more than 5 ps, raises the worst clock-pin slew to 147.1 ps,
+  and has had no DRC or full sign-off run.
