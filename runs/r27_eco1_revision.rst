@@ -280,8 +280,17 @@ differ (174). Signoff's own DEF files of the frozen item differ in the same
 174 statements, and one of them (``net18827``) only in the order of its
 route pieces, which signoff does not count. Commit 291415b sorts the
 pieces in the count and sets the goal to 173; the nets given back are
-chosen as before. (filled below: the rerun of the restore step and the
-goal)
+chosen as before. ``make eco1`` run again at commit 291415b redid the
+restore step, the finish and the GDS (the layout stamp's input changed):
+the same 308 nets given back and 44 kept, ``6_final.odb`` again SHA-1
+``d4322be44c3a562bbd30``, and the report now reads "nets that differ from
+the release: 173 (59 new, 71 with changed pins, 43 with changed routing)".
+``signoff run --only frozen,goals`` on it (commit 2b7d872, its own output
+folder): frozen 7 of 7, and the goal items ``cells_added`` (59 in 56 to
+68), ``cells_moved`` and ``cells_removed`` (0) and ``nets_rerouted`` (173
+at least 173, at most 173) pass; ``bench_lane_msps`` and ``die_area_um2``
+could not be judged in that run (their checks were left out; both passed
+in the partial run above).
 
 Before and after
 ----------------

@@ -103,6 +103,8 @@ back, 44 kept). The ECO's `6_final.odb` has SHA-1 `d4322be44c3a562bbd30`.
   registers excepted): 7 of 7; cells added 59, moved 0, removed 0,
   `nets_rerouted` 174, equal to the ECO's own report, which the new goal
   holds at both ends.
+- CI (`.ci/run`) passed 17 of 17 steps on a clean checkout of commit
+  06f3610 with an empty HOME, in 1,351 s, beside run r27's sign-off.
 - The fallback's trial (`make eco1-leaf-trial`): no copy of a leaf's
   16x driver kept its sibling registers within 5 ps (9.6 to 30 ps), so
   the fallback as written cannot serve this tree; the ECO needed none.
@@ -111,7 +113,9 @@ back, 44 kept). The ECO's `6_final.odb` has SHA-1 `d4322be44c3a562bbd30`.
   passed, open only the tool row `routing:top_layer`, failed `goals` on
   `nets_rerouted` alone (173 against the 174 that the ECO's report then
   gave; the report now sorts each DEF statement's pieces as signoff does,
-  and the goal is 173, commit 291415b); frozen 7 of 7, LVS 25 of 25, RTL
+  and the goal is 173, commit 291415b: `make eco1` run again there gave
+  the same database and 173, and `signoff run --only frozen,goals` passed
+  the frozen goals with it); frozen 7 of 7, LVS 25 of 25, RTL
   8,711 of 8,712 registers proved (one on random runs), setup +0.365 ns,
   hold +0.075 ns, clock-pin slew 147.1 ps at
   `u_lane_h.u_sample_capture.pad_i[2]` (release 143.4 ps; limit 150),
