@@ -305,7 +305,7 @@ and is not committed.
 | `make cases` | regenerates `tests/cases` from the model |
 | `make gds` | the flow to the sealed and filled GDS: clock tree with both modes' repair, global and detailed route, the three ECO rounds, final report, seal ring and fill |
 | `make checks` | the project's own checks on the latest database (`doc/checks.rst`); `make checks-bad` feeds each a bad input |
-| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; stages are stamped by content, so a second call in the same build folder redoes only the sign-offs and checks. Run r26 on 8 threads: 4 h 24 min to the release's GDS, then about 5 h 40 min of the two sign-offs side by side (each DRC about 4 h 30 min, its partition `extra0` on one core) and the checks; run r18, on the machine before it slowed, took 1 h 44 min to the GDS and 1 h 46 min of the release's sign-off |
+| `make signoff` | outside CI: from a clean checkout, the release's flow to the GDS, `signoff run signoff/baq_chip.toml --record` in full and every project check, and beside them the first ECO on that database, `signoff run signoff/baq_chip_eco1.toml --record` and the same checks on its database; stages are stamped by content, so a second call in the same build folder redoes only the sign-offs and checks. At this commit it builds the revised ECO and ends non-zero while `make eco1-clock-arrivals` fails (run r27). Run r26 on 8 threads: 4 h 24 min to the release's GDS, then about 5 h 40 min of the two sign-offs side by side (each DRC about 4 h 30 min, its partition `extra0` on one core) and the checks; run r18, on the machine before it slowed, took 1 h 44 min to the GDS and 1 h 46 min of the release's sign-off |
 | `make eco1` | on a built release: the patched tree, its synthesis, the leaf rule in both modes, the ECO's edit and scan hold round with their routing, the return of released wires, finish and GDS (`FLOW_VARIANT` `eco1`); `make eco1-signoff` and `make eco1-checks` judge it; `make eco1-clock-arrivals` fails when a release register off the chosen leaves moves by more than 5 ps, `make eco1-leaf-measure` measures the chosen leaves on the routed database, `make eco1-leaf-trial` runs the leaf rule's fallback with no leaf allowed |
 | `make handoff` | after `make signoff`: the hand-off views of release 1.2 (the first ECO's database) under `build/handoff` (GDS, netlists with and without supplies, LEF abstract, late and early Liberty at three corners, SPEF, SDC, virus activity, IR maps); `make handoff-check` reads each with its consuming tool and times every corner and mode against signoff's figures; release 1.1's views with `HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=` |
 
