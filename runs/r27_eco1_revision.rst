@@ -15,6 +15,25 @@ and no input of the release's stages changed (``flow/``, ``constraints/``,
 
 This record gives the tool's own lines; ``runs/runs.csv`` has the row.
 
+Stamps touched by hand
+----------------------
+
+Three stamps of ``FLOW_VARIANT`` eco1 were touched by hand in this run's
+checkout, each where the stage's own work was done and only a file that
+changes nothing of that work had changed since; a clean checkout of the
+final commit redoes all three:
+
+- ``leaves`` (new in a3ff75a): the leaf rule ran at 14:30 to 14:58 from
+  commit 69c67a3; since then ``eco/eco_cells.tcl``, which the leaf session
+  sources, only lost the routing procedures to ``eco/eco_route_nets.tcl``.
+- ``edit``: the edit ran at 15:19 to 16:20 from commit 2773ea5; commit
+  7eb5b08 then added a ``__main__`` guard to ``eco/wire_diff.py``, whose
+  ``dump`` and ``touched`` commands the edit calls, with the same output.
+- ``scan_hold`` (new in 84b26a6): the scan hold round ran at 16:59 to
+  17:47 from commit 7eb5b08, whose ``eco/clip_scan_hold.tcl``,
+  ``eco/eco_route_nets.tcl`` and ``eco/wire_diff.py`` no later commit
+  changes.
+
 Leaf rule (R3)
 --------------
 
