@@ -398,3 +398,32 @@ modes), output window PASS (1.011 and 1.711 ns), virus power PASS
 ``eco1-clock-arrivals`` FAIL (152 moves); ``ir-margin`` could not read the
 sign-off's report, which the partial sign-off was still writing, and
 passed when run again after it (0.837% at 1.25 times the virus power).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_TREE_TARGET=``, ``make handoff-check`` and ``make
+handoff-check-bad`` in this run's checkout at commit 3bcb96e, on the revised
+database and the partial sign-off's output folder (19:45 to 20:05):
+
+.. code-block:: text
+
+   PASS handoff-check timing: func.sdc at 3 corners, one session each, within 10 ps of signoff
+        (worst setup +0.365 ns, hold +0.087 ns)
+   PASS handoff-check shift: shift.sdc at 3 corners, within 10 ps of signoff (worst setup +1.619 ns, hold +0.075 ns)
+   PASS handoff-check liberty, window, pg-netlist (70095 instances), lef, gds, activity (100.00%), ir-maps
+   handoff-check: 9 passed, 0 failed
+   handoff-check-bad: 0 passed, 9 failed; failed as expected
+
+What this run leaves open
+-------------------------
+
+- The 5 ps target on release registers' clock arrivals (152 moves, up to
+  +17.6 ps), after two attempts; the third is not run.
+- The full ``signoff run signoff/baq_chip_eco1.toml --record`` with DRC,
+  and with it the declaration of release 1.3.
+- The worst clock-pin slew, 147.1 ps against release 1.1's 143.4 ps, not
+  traced.
+- The leaf rule's estimate does not bound the routed move, and the
+  fallback cannot pass its own bound on this tree.
+

@@ -103,6 +103,13 @@ back, 44 kept). The ECO's `6_final.odb` has SHA-1 `d4322be44c3a562bbd30`.
   registers excepted): 7 of 7; cells added 59, moved 0, removed 0,
   `nets_rerouted` 174, equal to the ECO's own report, which the new goal
   holds at both ends.
+- `make handoff` (with `HANDOFF_TREE_TARGET=` empty) built the views from
+  the revised database and the partial sign-off's output in r27's
+  checkout: `make handoff-check` passed 9 of 9 (timing within 10 ps of
+  signoff's figures at every corner in both modes, worst setup +0.365 ns,
+  hold +0.075 ns) and `make handoff-check-bad` failed on each of the nine
+  spoilt views. These views rest on a sign-off without DRC; release 1.2's
+  views are the declared ones (rebuilt from commit 287f158).
 - CI (`.ci/run`) passed 17 of 17 steps on a clean checkout of commit
   06f3610 with an empty HOME, in 1,351 s, beside run r27's sign-off.
 - The fallback's trial (`make eco1-leaf-trial`): no copy of a leaf's
@@ -191,8 +198,8 @@ What is open, and why:
   goal of none (held by the floorplan check so that they cannot grow). Run
   r18's record lists them by macro and kind.
 - **Release 1.3 (issue of the revised ECO)**: not declared. Its full
-  `signoff run --record` (DRC included) and `make handoff` checks on its
-  database remain to be run; its 5 ps target on register clock arrivals
+  `signoff run --record` (DRC included) remains to be run (the hand-off
+  checks passed on the partial sign-off's output); its 5 ps target on register clock arrivals
   is missed after two attempts (152 registers, up to +17.6 ps; cause: 11
   clock nets rerouted beside the new cells; a third attempt would give the
   clock nets precedence or move lane H's sign gate away from the trunk).
