@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=resets",
       "+test=edges",
-      "+test=long_line"
+      "+test=long_line",
+      "+test=clip"
     ]
   },
   "spec": "doc/interface.rst",

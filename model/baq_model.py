@@ -13,6 +13,7 @@ METRIC_MAX = 2047
 PATH_MASK = (1 << 14) - 1
 PATH_HALF = 1 << 13
 SYNC = 0xA
+FULL_SCALE = (-128, 127)
 
 MULTIPLIER = np.array([128, 140, 152, 166, 181, 197, 215, 235], dtype=np.int64)
 TRELLIS_BASE = np.array([33, 99, 168, 241, 322, 414, 530, 700], dtype=np.int64)
@@ -96,6 +97,8 @@ STATUS_FIELDS = {
     "pack_drops": (152, 8),
     "v_drops": (144, 8),
     "h_drops": (136, 8),
+    "v_clip": (135, 1),
+    "h_clip": (134, 1),
     "ready": (133, 1),
     "v_long_line": (132, 1),
     "h_long_line": (131, 1),
@@ -121,6 +124,14 @@ def status_mask(names):
         low, width = STATUS_FIELDS[name]
         mask |= ((1 << width) - 1) << low
     return mask
+
+
+# input clipping
+
+def clip_positions(samples):
+    """Sample numbers whose I or Q is a full-scale code."""
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    return np.flatnonzero(np.isin(samples, FULL_SCALE).any(axis=1))
 
 
 # block statistics and range gain
@@ -335,17 +346,20 @@ class Lane:
         self.average = np.zeros(GAIN_WORDS, dtype=np.int64)
         self.line_number = 0
         self.long_line = False
+        self.clip = False
 
     def chip_reset(self):
         self.valid[:] = False
         self.line_number = 0
         self.long_line = False
+        self.clip = False
 
     def stream_reset(self):
         self.line_number = 0
 
     def clear_status(self):
         self.long_line = False
+        self.clip = False
 
     def fork(self):
         return copy.deepcopy(self)
@@ -364,6 +378,7 @@ class Lane:
         alternatives = alternatives or {}
         line = self.line_number
         self.line_number = (line + 1) % LINE_MODULUS
+        self.clip |= len(clip_positions(samples)) > 0
 
         # range gain, in block order
         jobs = []

@@ -29,6 +29,13 @@ PROCESSING_SLACK_NS = 6000
 # records of a block are out by then, so a reset after it cannot cut them
 SETTLE_NS = 10000
 
+# A sample reaches the sticky clip bit three clk_sample edges after the pad takes it.
+CLIP_LATENCY = 3
+
+# first rising edges of clk_sample and clk_ring in the bench, in ps
+SAMPLE_PHASE_PS = 2900
+RING_PHASE_PS = 5700
+
 ENTROPY_TABLE = tuple(model.code_entry(length, code) for length, code in
                       ((4, 0b1110), (4, 0b1100), (3, 0b100), (2, 0b00),
                        (2, 0b01), (3, 0b101), (4, 0b1101), (4, 0b1111)))
@@ -126,6 +133,8 @@ class Case:
         self.ring_free = 0
         self.busy_until = 0
         self.pending = []
+        self.clips = {"h": [], "v": []}
+        self.clears = []
         self.rst(0, 20)
 
     # clocks
@@ -161,6 +170,7 @@ class Case:
     def rst(self, at, length):
         self.cut_records(at)
         self.add(at, [f"rst {at} {length}"])
+        self.clears.append((at - CLIP_LATENCY - 1, at + length))
         for lane, track in self.tracks.items():
             track.model.chip_reset()
             track.unsure.clear()
@@ -198,9 +208,11 @@ class Case:
         assert at >= self.ring_free, (self.name, at)
         assert self.ns(at) >= self.ns(self.rst_end) + 4 * self.ring_ps / 1000.0, (self.name, at)
         expected_status = dict(status or {})
+        shifted_in = config.bits() | garbage
         if self.previous_load is None:
             expected = model.ring_word({}, Config())
             mask = (1 << RING_BITS) - 1
+            self.add(at, [f"ring {at} {shifted_in:040x} {expected:040x} {mask:040x}"])
         else:
             early, late, written = self.previous_load
             if "ready" not in expected_status:
@@ -208,20 +220,58 @@ class Case:
                     expected_status["ready"] = 1
                 elif self.ns(late) < self.ready_early:
                     expected_status["ready"] = 0
-            expected = model.ring_word(expected_status, written)
-            mask = (1 << 128) - 1 | (3 << 134) | model.status_mask(expected_status)
-        shifted_in = config.bits() | garbage
-        line = f"ring {at} {shifted_in:040x} {expected:040x} {mask:040x}"
-        self.add(at, [line])
+            first, last = early - self.cycles(STATUS_DELAY_NS), late
+
+            # clip bits are settled when the case is rendered, once every line is known
+            def line():
+                fields = dict(expected_status)
+                for lane in LANES:
+                    if f"{lane}_clip" not in fields:
+                        clip = self.clip_state(lane, first, last)
+                        if clip is not None:
+                            fields[f"{lane}_clip"] = clip
+                expected = model.ring_word(fields, written)
+                mask = (1 << 128) - 1 | model.status_mask(fields)
+                return f"ring {at} {shifted_in:040x} {expected:040x} {mask:040x}"
+
+            self.add(at, [line])
 
         early = at + self.ring_cycles(RING_BITS)
         late = at + self.ring_cycles(RING_BITS + 3)
+        if config.status_clear:
+            self.clears.append((early - CLIP_LATENCY - 1, late + 4))
         self.loads.append(Load(early, late, self.shadow, config))
         self.shadow = config
         self.previous_load = (early, late, config)
         self.ring_free = at + int(math.ceil(self.ring_cycles(RING_SPACING)))
         self.busy_until = max(self.busy_until, int(math.ceil(late)) + 1)
         return early, late
+
+    def clear_cycle(self, at):
+        """The cycle of the clk_sample edge at which a status clear shifted in from cycle at
+        reaches the sample domain's sticky bits, from the bench's clock phases."""
+        sample_ps, ring_ps = self.sample_ps, self.ring_ps
+        start = SAMPLE_PHASE_PS + at * sample_ps
+        falling = RING_PHASE_PS + ring_ps // 2
+        first = falling + ring_ps * ((start - falling) // ring_ps + 1)
+        load = first + RING_BITS * ring_ps + ring_ps // 2
+        synchronized = (load - SAMPLE_PHASE_PS) // sample_ps + 1
+        return synchronized + 2
+
+    def clip_state(self, lane, first, last):
+        """The sticky clip bit of the lane throughout cycles first to last, or None where it
+        depends on timing. A clear removes the clips at pad cycles before its window, keeps
+        those after it, and may go either way inside it."""
+        for cycle, sure in self.clips[lane]:
+            if sure and cycle + CLIP_LATENCY <= first:
+                if not any(low <= last and high >= cycle for low, high in self.clears):
+                    return 1
+        done = [clear for clear in self.clears if clear[1] + CLIP_LATENCY <= first]
+        if done:
+            low = max(done, key=lambda clear: clear[1])[0]
+            if all(cycle < low or cycle > last for cycle, _ in self.clips[lane]):
+                return 0
+        return None
 
     def soft_reset(self, name, set_at, clear_at, status=None):
         """Sets and later clears one soft reset bit. Returns the cycle windows in which the
@@ -280,6 +330,9 @@ class Case:
         if ignored:
             assert at < self.sweep_early, (self.name, lane, at)
             return []
+        for position in model.clip_positions(samples):
+            cycle = at + int(position)
+            self.clips[lane].append((cycle, not uncertain and (cut is None or cycle < cut)))
 
         starts = [at + model.BLOCK * b for b in range(blocks_of(count))]
         if not (overload or uncertain):
@@ -368,6 +421,8 @@ class Case:
         current = None
         for cycle, _, lines in sorted(self.items, key=lambda item: item[:2]):
             for line in lines:
+                if callable(line):
+                    line = line()
                 if isinstance(line, str):
                     out.append(line)
                     continue
@@ -854,6 +909,179 @@ def build_long_line():
     return case
 
 
+# clip
+#   a full-scale sample per lane in each of 128 windows, one block position each, I and Q, both codes
+#   codes one bit away from full scale set nothing, and each lane's bit is set alone
+#   a clip in a dropped block sets the bit, and a drop alone does not
+#   a clip in the cycle in which a status clear arrives counts after it, one a cycle earlier is cleared
+#   the bits are kept through both soft resets and cleared by rst_n
+#   a line that starts before the sweep is done sets nothing, though it clips after it
+#   ring_alert low while only the clip bits are set, high once a drop is forced (review E1)
+
+CLIP_CODES = ((0, -128), (0, 127), (1, -128), (1, 127))
+
+NEAR_CODES = tuple(sorted({(code ^ (1 << bit)) - 256 * ((code ^ (1 << bit)) >> 7)
+                           for code in (0x80, 0x7F) for bit in range(8)}))
+
+
+def build_clip():
+    case = Case("clip", (8330, 10000, 40000), 1010,
+                ["clipping status bits: block positions, dropped blocks, ignored lines, clears and resets"])
+    rng = case.rng
+    spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
+    config = first_config(case, Config(code_table=ENTROPY_TABLE, lam=6))
+    seg = case.segment("exact")
+    counted = ("h_clip", "v_clip", "h_drop", "v_drop", "h_drops", "v_drops")
+    sticky = dict.fromkeys(counted, 0)
+    captured = dict.fromkeys(counted, 0)
+
+    # Each access reads what the load before it captured. A window's lines lie between its
+    # own load and 2 us before the next one, so every event is captured whole.
+    def access(at, clear=False, **changes):
+        load = case.ring(at, config.with_changes(status_clear=clear, **changes), dict(QUIET, **captured))
+        captured.update(sticky)
+        if clear:
+            sticky.update(dict.fromkeys(counted, 0))
+        return load
+
+    def window(load):
+        return int(math.ceil(load[1])) + 30
+
+    def quiet(count):
+        samples = echo(rng, count, 10.0, drift=0)
+        assert len(model.clip_positions(samples)) == 0
+        return samples
+
+    def near(count):
+        samples = quiet(count)
+        for n, code in enumerate(NEAR_CODES):
+            samples[8 * n % count] = (code, 0)
+            samples[(8 * n + 4) % count] = (0, code)
+        assert len(model.clip_positions(samples)) == 0
+        return samples
+
+    def clipped(samples, position, kind):
+        component, code = CLIP_CODES[kind % 4]
+        samples[position, component] = code
+        return samples
+
+    def put(lane, at, samples, **options):
+        case.line(lane, at, samples, seg, **options)
+        if len(model.clip_positions(samples)):
+            sticky[f"{lane}_clip"] = 1
+
+    # every block position, H in a two-block line and V in a one-block line
+    at = 1000
+    for position in range(model.BLOCK):
+        start = window(access(at, clear=True))
+        h = clipped(quiet(2 * model.BLOCK), model.BLOCK * (position % 2) + position, position)
+        put("h", start, h)
+        put("v", start + 37, clipped(quiet(model.BLOCK), position, position + 1))
+        at += spacing
+
+    # near codes alone, then each lane alone
+    start = window(access(at, clear=True))
+    put("h", start, near(model.BLOCK))
+    put("v", start + 37, near(model.BLOCK))
+    at += spacing
+    start = window(access(at, clear=True))
+    put("h", start, clipped(near(model.BLOCK), 77, 1))
+    put("v", start + 37, near(model.BLOCK))
+    at += spacing
+    start = window(access(at, clear=True))
+    put("h", start, near(model.BLOCK))
+    put("v", start + 37, clipped(near(model.BLOCK), 50, 2))
+    at += spacing
+
+    # clips held without a clear, so ring_alert must stay low over several loads
+    start = window(access(at))
+    put("h", start, clipped(quiet(model.BLOCK), 90, 3))
+    at += spacing
+    access(at)
+    at += spacing
+    access(at)
+    at += spacing
+
+    # both soft resets keep the bits
+    for name in ("core_soft_reset", "sample_soft_reset"):
+        started = access(at, **{name: True})
+        case.cut_records(started[0])
+        ended = access(at + spacing)
+        case.stream_reset(ended[1] + 4 + 4 * case.core_ps / case.sample_ps + 1)
+        at += 2 * spacing
+        access(at)
+        at += spacing
+    start = window(access(at, clear=True))
+    assert start >= case.accept_from
+    put("v", start, clipped(quiet(model.BLOCK), 3, 0))
+    at += spacing
+    access(at, clear=True)
+    at += spacing
+
+    # A clear shifted in from cycle at reaches the sticky bits at the edge of cycle edge. The
+    # bench may start the access one cycle late, so at is moved until both starts give one edge.
+    for same, earlier in (("h", "v"), ("v", "h")):
+        while case.clear_cycle(at) != case.clear_cycle(at + 1):
+            at += 1
+        edge = case.clear_cycle(at)
+        first = edge - CLIP_LATENCY - 40
+        access(at, clear=True)
+        case.line(same, first, clipped(quiet(model.BLOCK), 40, 1), seg)
+        case.line(earlier, first, clipped(quiet(model.BLOCK), 39, 2), seg)
+        sticky[f"{same}_clip"] = 1
+        at += spacing
+        access(at)
+        at += spacing
+
+    # drops, with a clip only in the dropped block of one lane
+    def refuse(lane, start, clip):
+        put(lane, start, quiet(model.BLOCK + 1))
+        refused = quiet(60)
+        if clip:
+            clipped(refused, 30, 0)
+        put(lane, start + model.BLOCK + 2, refused, close=True, refused={0})
+        sticky[f"{lane}_drop"] = 1
+        sticky[f"{lane}_drops"] += 1
+
+    for lane, other in (("h", "v"), ("v", "h")):
+        start = window(access(at, clear=True))
+        refuse(lane, start, True)
+        refuse(other, start + 5, False)
+        at += spacing
+        access(at)
+        at += spacing
+
+    # rst_n clears the bits, and an ignored line clipping on both sides of ready sets nothing
+    start = window(access(at, clear=True))
+    put("h", start, clipped(quiet(model.BLOCK), 10, 0))
+    put("v", start + 37, clipped(quiet(model.BLOCK), 20, 3))
+    at += spacing
+    access(at)
+    reset_at = case.ring_free + case.cycles(SETTLE_NS)
+    case.rst(reset_at, 20)
+    sticky.update(dict.fromkeys(counted, 0))
+    captured.update(dict.fromkeys(counted, 0))
+    for lane, offset in LANES.items():
+        samples = quiet(600)
+        for n, position in enumerate(range(offset, 600, 24)):
+            clipped(samples, position, n)
+        case.line(lane, reset_at + 25 + offset, samples, ignored=True)
+    at = reset_at + 40
+    access(at)
+    at += spacing
+    access(at)
+    at += spacing
+    start = window(access(at))
+    assert start >= case.accept_from
+    put("h", start, clipped(quiet(model.BLOCK), 127, 2))
+    at += spacing
+    access(at)
+    at += spacing
+    access(at)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": build_workload,
     "virus": build_virus,
@@ -864,6 +1092,7 @@ CASES = {
     "resets": build_resets,
     "edges": build_edges,
     "long_line": build_long_line,
+    "clip": build_clip,
 }
 
 

@@ -441,6 +441,51 @@ def test_edges_square_table_matters():
     assert all(a != b for a, b in zip(*results))
 
 
+def test_clip_positions():
+    samples = [(-128, 0), (0, 127), (127, -128), (-127, 126), (0, 0), (-1, 1), (126, -127)]
+    assert list(model.clip_positions(samples)) == [0, 1, 2]
+
+
+def test_clip_sticky():
+    lane = model.Lane(1)
+    config = model.Config()
+    samples = clutter(np.random.default_rng(12), 300, 5.0)
+    lane.run_line(samples, config)
+    assert not lane.clip
+
+    # a clip in a dropped block counts, and only the clears of status take it back
+    samples[200] = (0, -128)
+    assert len(lane.run_line(samples, config, dropped=(1,))) == 2
+    assert lane.clip
+    lane.stream_reset()
+    assert lane.clip
+    lane.clear_status()
+    assert not lane.clip
+    lane.run_line(samples, config)
+    lane.chip_reset()
+    assert not lane.clip
+
+
+def test_clip_case_positions():
+    lines = built_cases()["clip"].render().splitlines()
+    core_ps, sample_ps, _ = map(int, lines[2].split()[1:])
+    sweep_end = 0
+    found = {"h": set(), "v": set()}
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[0] == "rst":
+            sweep_end = int(words[1]) + int(words[2]) + 512 * core_ps / sample_ps
+        if words[0] != "line" or int(words[2]) < sweep_end:
+            continue
+        for k, text in enumerate(lines[number + 1:number + 1 + int(words[3])]):
+            for component, value in enumerate((int(text[:2], 16), int(text[2:], 16))):
+                if value in (0x80, 0x7F):
+                    found[words[1]].add((k % model.BLOCK, component, value))
+    for lane, clips in found.items():
+        assert {position for position, _, _ in clips} == set(range(model.BLOCK)), lane
+        assert {(component, value) for _, component, value in clips} == {(0, 0x80), (0, 0x7F), (1, 0x80), (1, 0x7F)}, lane
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":

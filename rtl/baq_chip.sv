@@ -259,6 +259,7 @@ module baq_chip #(
   logic [3:0][3:0] code_len;
   logic [3:0][2:0] start_state;
   logic [1:0]      drop_pulse;
+  logic [1:0]      clip_pulse;
   logic [1:0]      long_line_pulse;
   logic [1:0]      sweep_done;
 
@@ -304,6 +305,7 @@ module baq_chip #(
     .i_start_state       (start_state[0]),
     .q_start_state       (start_state[1]),
     .drop_pulse          (drop_pulse[0]),
+    .clip_pulse          (clip_pulse[0]),
     .long_line_pulse     (long_line_pulse[0]),
     .sweep_done          (sweep_done[0])
   );
@@ -349,6 +351,7 @@ module baq_chip #(
     .i_start_state       (start_state[2]),
     .q_start_state       (start_state[3]),
     .drop_pulse          (drop_pulse[1]),
+    .clip_pulse          (clip_pulse[1]),
     .long_line_pulse     (long_line_pulse[1]),
     .sweep_done          (sweep_done[1])
   );
@@ -438,6 +441,8 @@ module baq_chip #(
     .cfg_avg_shift     (cfg_avg_shift),
     .h_drop_pulse      (drop_pulse[0]),
     .v_drop_pulse      (drop_pulse[1]),
+    .h_clip_pulse      (clip_pulse[0]),
+    .v_clip_pulse      (clip_pulse[1]),
     .pack_drop_pulse   (pack_drop_pulse),
     .h_long_line_pulse (long_line_pulse[0]),
     .v_long_line_pulse (long_line_pulse[1]),

@@ -39,6 +39,7 @@ module baq_lane #(
   output logic [2:0]  i_start_state,
   output logic [2:0]  q_start_state,
   output logic        drop_pulse,
+  output logic        clip_pulse,
   output logic        long_line_pulse,
   output logic        sweep_done
 );
@@ -143,7 +144,8 @@ module baq_lane #(
     .write_first      (write_first),
     .write_last       (write_last),
     .write_position   (write_position),
-    .drop_pulse       (drop_pulse)
+    .drop_pulse       (drop_pulse),
+    .clip_pulse       (clip_pulse)
   );
 
   block_stats u_block_stats (

@@ -23,6 +23,8 @@ module config_ring (
 
   input  logic             h_drop_pulse,
   input  logic             v_drop_pulse,
+  input  logic             h_clip_pulse,
+  input  logic             v_clip_pulse,
   input  logic [1:0]       pack_drop_pulse,
   input  logic             h_long_line_pulse,
   input  logic             v_long_line_pulse,
@@ -44,7 +46,7 @@ module config_ring (
   logic [107:0] config_shadow;
   logic         load_toggle;
   logic         clear_toggle;
-  logic [17:0]  sample_hold;
+  logic [19:0]  sample_hold;
   logic [11:0]  core_hold;
   logic [31:0]  status_hold;
 
@@ -55,7 +57,8 @@ module config_ring (
     core_hold[11:4],
     sample_hold[17:10],
     sample_hold[9:2],
-    2'b00,
+    sample_hold[19],
+    sample_hold[18],
     core_hold[0],
     core_hold[1],
     core_hold[2],
@@ -200,6 +203,8 @@ module config_ring (
   logic [7:0] v_drops;
   logic       h_drop;
   logic       v_drop;
+  logic       h_clip;
+  logic       v_clip;
 
   always_ff @(posedge clk_sample or negedge sample_chip_rst_n) begin
     if (!sample_chip_rst_n) begin
@@ -208,6 +213,8 @@ module config_ring (
       v_drops <= 8'd0;
       h_drop <= 1'b0;
       v_drop <= 1'b0;
+      h_clip <= 1'b0;
+      v_clip <= 1'b0;
     end else begin
       clear_seen_sample <= clear_toggle_sample;
       if (clear_sample) begin
@@ -215,11 +222,15 @@ module config_ring (
         v_drops <= {7'd0, v_drop_pulse};
         h_drop <= h_drop_pulse;
         v_drop <= v_drop_pulse;
+        h_clip <= h_clip_pulse;
+        v_clip <= v_clip_pulse;
       end else begin
         h_drops <= h_drops + {7'd0, h_drop_pulse & ~(&h_drops)};
         v_drops <= v_drops + {7'd0, v_drop_pulse & ~(&v_drops)};
         h_drop <= h_drop | h_drop_pulse;
         v_drop <= v_drop | v_drop_pulse;
+        h_clip <= h_clip | h_clip_pulse;
+        v_clip <= v_clip | v_clip_pulse;
       end
     end
   end
@@ -270,7 +281,7 @@ module config_ring (
   logic        sample_ack;
   logic        sample_ack_seen;
   logic        sample_request_seen;
-  logic [17:0] sample_snapshot;
+  logic [19:0] sample_snapshot;
 
   synchronizer u_sample_ack_sync (
     .clk   (clk_sample),
@@ -282,10 +293,10 @@ module config_ring (
   always_ff @(posedge clk_sample or negedge sample_chip_rst_n) begin
     if (!sample_chip_rst_n) begin
       sample_request <= 1'b0;
-      sample_snapshot <= 18'd0;
+      sample_snapshot <= 20'd0;
     end else if (sample_ack_seen == sample_request) begin
       sample_request <= ~sample_request;
-      sample_snapshot <= {v_drops, h_drops, v_drop, h_drop};
+      sample_snapshot <= {v_clip, h_clip, v_drops, h_drops, v_drop, h_drop};
     end
   end
 
@@ -299,7 +310,7 @@ module config_ring (
   always_ff @(posedge clk_ring or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       sample_ack <= 1'b0;
-      sample_hold <= 18'd0;
+      sample_hold <= 20'd0;
     end else if (sample_request_seen != sample_ack) begin
       sample_ack <= sample_request_seen;
       sample_hold <= sample_snapshot;

@@ -19,7 +19,8 @@ module sample_capture (
   output logic        write_first,
   output logic        write_last,
   output logic [6:0]  write_position,
-  output logic        drop_pulse
+  output logic        drop_pulse,
+  output logic        clip_pulse
 );
 
   logic       ready;
@@ -46,6 +47,7 @@ module sample_capture (
   logic       admit;
   logic       admitted;
   logic       write;
+  logic       clipped;
 
   synchronizer #(.WIDTH(1)) u_sweep_done_sync (
     .clk   (clk_sample),
@@ -115,6 +117,9 @@ module sample_capture (
     end
   end
 
+  // full-scale codes on either component
+  assign clipped = sample_i == 8'h80 || sample_i == 8'h7f || sample_q == 8'h80 || sample_q == 8'h7f;
+
   assign allocate         = take_sample & block_first & admit;
   assign allocate_address = write_pointer;
   assign allocate_line    = line_number;
@@ -125,9 +130,11 @@ module sample_capture (
     if (!rst_n) begin
       write_enable <= 1'b0;
       drop_pulse   <= 1'b0;
+      clip_pulse   <= 1'b0;
     end else begin
       write_enable <= write;
       drop_pulse   <= take_sample & block_first & ~admit;
+      clip_pulse   <= take_sample & clipped;
     end
   end
 

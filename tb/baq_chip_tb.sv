@@ -185,6 +185,12 @@ module baq_chip_tb;
     return value;
   endfunction
 
+  function automatic bit has_folder(string name);
+    for (int k = 0; k < name.len(); k++)
+      if (name.getc(k) == "/") return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic int lane_of(string token);
     if (token == "h") return LANE_H;
     if (token == "v") return LANE_V;
@@ -399,7 +405,8 @@ module baq_chip_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME given");
     end else begin
-      case_path = {"tests/cases/", test_name, ".case"};
+      // a name with a folder is the case's own path, less .case, for a tree built elsewhere
+      case_path = has_folder(test_name) ? {test_name, ".case"} : {"tests/cases/", test_name, ".case"};
       read_case();
       if (!failed) begin
         if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
