@@ -3,6 +3,7 @@
   "files": [
     "rtl/synchronizer.sv",
     "rtl/reset_synchronizer.sv",
+    "rtl/stream_reset.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/clock_forward.sv",

@@ -59,8 +59,10 @@ set_max_delay 8.33 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings between the asynchronous domains
-# every crossing ends in a two-flop synchronizer or is data held stable under one (Gray pointers, metadata queue,
-# shadow and status registers), so the path is bounded to the tighter period and its hold check is dropped
+# Every crossing ends in a two-flop synchronizer or is data held stable under one (Gray pointers, metadata queue,
+# shadow and status registers). Each path is bounded to the period of the faster clock of the pair, or to the ring
+# period where status data is held for at least two ring cycles under its request toggle, and its hold check is
+# dropped.
 set_max_delay 8.33 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_core]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_core]
@@ -72,15 +74,16 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_sample]
 set_max_delay 8.33 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# soft reset and status clear toggles into the sample domain
+# soft reset bits and status clear toggle into the sample domain
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_sample]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_sample]
-# status holding registers and handshake toggles into the ring domain
+# status snapshots and handshake toggles into the ring domain, bounded to the ring period: a snapshot is held for
+# at least two ring cycles under its request toggle before the ring takes it
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
-# status from the sample domain into the ring domain
+# status snapshots and handshake toggles from the sample domain, held as above
 set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk_sample] -to [get_clocks clk_ring]
 # asynchronous clocks, no hold relation
 set_false_path -hold -from [get_clocks clk_sample] -to [get_clocks clk_ring]

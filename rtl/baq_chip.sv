@@ -186,53 +186,82 @@ module baq_chip #(
   );
 
   // domain resets with the soft reset bits
+  // Only rst_n asserts a reset asynchronously. The soft reset bits and each domain's reset as the other
+  // domain sees it pass through data synchronizers, so the stream resets assert and release on edges of
+  // their own clocks.
   logic core_soft_reset;
   logic sample_soft_reset;
-  logic core_domain_rst_n_async;
-  logic sample_domain_rst_n_async;
+  logic core_soft_reset_sync;
+  logic sample_soft_reset_sync;
   logic core_domain_rst_n;
   logic sample_domain_rst_n;
 
-  assign core_domain_rst_n_async = rst_n_in & ~core_soft_reset;
-  assign sample_domain_rst_n_async = rst_n_in & ~sample_soft_reset;
-
-  reset_synchronizer u_core_domain_reset_sync (
-    .clk         (core_clock),
-    .rst_n_async (core_domain_rst_n_async),
-    .test_mode   (test_mode_in),
-    .rst_n_sync  (core_domain_rst_n)
+  synchronizer u_core_soft_reset_sync (
+    .clk   (core_clock),
+    .rst_n (core_chip_rst_n),
+    .d     (core_soft_reset),
+    .q     (core_soft_reset_sync)
   );
 
-  reset_synchronizer u_sample_domain_reset_sync (
-    .clk         (sample_clock),
-    .rst_n_async (sample_domain_rst_n_async),
-    .test_mode   (test_mode_in),
-    .rst_n_sync  (sample_domain_rst_n)
+  synchronizer u_sample_soft_reset_sync (
+    .clk   (sample_clock),
+    .rst_n (sample_chip_rst_n),
+    .d     (sample_soft_reset),
+    .q     (sample_soft_reset_sync)
+  );
+
+  stream_reset u_core_domain_reset (
+    .clk       (core_clock),
+    .rst_n     (core_chip_rst_n),
+    .hold      (core_soft_reset_sync),
+    .test_mode (test_mode_in),
+    .rst_n_out (core_domain_rst_n)
+  );
+
+  stream_reset u_sample_domain_reset (
+    .clk       (sample_clock),
+    .rst_n     (sample_chip_rst_n),
+    .hold      (sample_soft_reset_sync),
+    .test_mode (test_mode_in),
+    .rst_n_out (sample_domain_rst_n)
   );
 
   // stream resets
   // each domain's stream logic also stays in reset until the other domain has left its own
   // reset, so neither side of the input buffers or the packer buffer runs alone
-  logic core_stream_rst_n_async;
-  logic sample_stream_rst_n_async;
+  logic sample_domain_rst_n_core;
+  logic core_domain_rst_n_sample;
   logic core_stream_rst_n;
   logic sample_stream_rst_n;
 
-  assign core_stream_rst_n_async = core_domain_rst_n_async & sample_domain_rst_n;
-  assign sample_stream_rst_n_async = sample_domain_rst_n_async & core_domain_rst_n;
-
-  reset_synchronizer u_core_stream_reset_sync (
-    .clk         (core_clock),
-    .rst_n_async (core_stream_rst_n_async),
-    .test_mode   (test_mode_in),
-    .rst_n_sync  (core_stream_rst_n)
+  synchronizer u_sample_domain_reset_sync (
+    .clk   (core_clock),
+    .rst_n (core_chip_rst_n),
+    .d     (sample_domain_rst_n),
+    .q     (sample_domain_rst_n_core)
   );
 
-  reset_synchronizer u_sample_stream_reset_sync (
-    .clk         (sample_clock),
-    .rst_n_async (sample_stream_rst_n_async),
-    .test_mode   (test_mode_in),
-    .rst_n_sync  (sample_stream_rst_n)
+  synchronizer u_core_domain_reset_sync (
+    .clk   (sample_clock),
+    .rst_n (sample_chip_rst_n),
+    .d     (core_domain_rst_n),
+    .q     (core_domain_rst_n_sample)
+  );
+
+  stream_reset u_core_stream_reset (
+    .clk       (core_clock),
+    .rst_n     (core_chip_rst_n),
+    .hold      (core_soft_reset_sync | ~sample_domain_rst_n_core),
+    .test_mode (test_mode_in),
+    .rst_n_out (core_stream_rst_n)
+  );
+
+  stream_reset u_sample_stream_reset (
+    .clk       (sample_clock),
+    .rst_n     (sample_chip_rst_n),
+    .hold      (sample_soft_reset_sync | ~core_domain_rst_n_sample),
+    .test_mode (test_mode_in),
+    .rst_n_out (sample_stream_rst_n)
   );
 
   // configuration
@@ -273,6 +302,7 @@ module baq_chip #(
     .scan_en             (scan_en_in),
     .core_chip_rst_n     (core_chip_rst_n),
     .core_stream_rst_n   (core_stream_rst_n),
+    .sample_chip_rst_n   (sample_chip_rst_n),
     .sample_stream_rst_n (sample_stream_rst_n),
     .in_valid            (h_valid_in),
     .in_i                (h_i_in),
@@ -319,6 +349,7 @@ module baq_chip #(
     .scan_en             (scan_en_in),
     .core_chip_rst_n     (core_chip_rst_n),
     .core_stream_rst_n   (core_stream_rst_n),
+    .sample_chip_rst_n   (sample_chip_rst_n),
     .sample_stream_rst_n (sample_stream_rst_n),
     .in_valid            (v_valid_in),
     .in_i                (v_i_in),
@@ -368,6 +399,7 @@ module baq_chip #(
   packer u_packer (
     .clk_core        (core_clock),
     .clk_sample      (sample_clock),
+    .chip_rst_n      (core_chip_rst_n),
     .rst_n           (core_stream_rst_n),
     .hdr_line        (hdr_line),
     .hdr_block       (hdr_block),
@@ -393,6 +425,7 @@ module baq_chip #(
 
   output_port u_output_port (
     .clk             (sample_clock),
+    .chip_rst_n      (sample_chip_rst_n),
     .rst_n           (sample_stream_rst_n),
     .write_slot_gray (write_slot_gray),
     .read_slot_gray  (read_slot_gray),

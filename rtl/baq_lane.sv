@@ -7,6 +7,7 @@ module baq_lane #(
   input  logic        scan_en,
   input  logic        core_chip_rst_n,
   input  logic        core_stream_rst_n,
+  input  logic        sample_chip_rst_n,
   input  logic        sample_stream_rst_n,
   input  logic        in_valid,
   input  logic [7:0]  in_i,
@@ -125,6 +126,7 @@ module baq_lane #(
 
   sample_capture u_sample_capture (
     .clk_sample       (clk_sample),
+    .chip_rst_n       (sample_chip_rst_n),
     .rst_n            (sample_stream_rst_n),
     .sweep_done       (sweep_done),
     .in_valid         (in_valid),

@@ -1,5 +1,6 @@
 module output_port (
   input  logic        clk,
+  input  logic        chip_rst_n,
   input  logic        rst_n,
 
   input  logic [4:0]  write_slot_gray,
@@ -104,8 +105,6 @@ module output_port (
       header_loaded <= 1'b0;
       lower <= 1'b0;
       word_count <= 5'd0;
-      out_valid <= 1'b0;
-      out_data <= 16'd0;
     end else begin
       fetched <= read_enable;
       header_fetched <= header_read;
@@ -115,6 +114,20 @@ module output_port (
       if (header_loaded) begin
         word_count <= 5'd2 + {1'b0, read_word[10:7]} + {1'b0, read_word[6:3]};
       end
+    end
+  end
+
+  // pins
+  // A stream reset clears them on a clk_sample edge, not through their reset pins, so that a cut record
+  // keeps the recorder's setup and hold.
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= 16'd0;
+    end else if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_data <= 16'd0;
+    end else begin
       out_valid <= loaded | lower;
       if (loaded) begin
         out_data <= read_word[31:16];

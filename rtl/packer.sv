@@ -1,6 +1,7 @@
 module packer (
   input  logic            clk_core,
   input  logic            clk_sample,
+  input  logic            chip_rst_n,
   input  logic            rst_n,
 
   input  logic [1:0][9:0] hdr_line,
@@ -75,12 +76,19 @@ module packer (
       read_slot <= 5'd0;
       alloc_slot <= 5'd0;
       accepted <= 2'b00;
-      drop_pulse <= 2'b00;
     end else begin
       read_slot <= read_slot_binary;
       alloc_slot <= alloc_slot + {4'd0, accept[0]} + {4'd0, accept[1]};
-      drop_pulse <= tb_start & ~accept;
       accepted <= accept_now;
+    end
+  end
+
+  // cleared by the chip reset only, like the other status pulses
+  always_ff @(posedge clk_core or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      drop_pulse <= 2'b00;
+    end else begin
+      drop_pulse <= tb_start & ~accept;
     end
   end
 

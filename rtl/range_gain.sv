@@ -115,8 +115,9 @@ module range_gain (
     end
   end
 
-  always_ff @(posedge clk_core or negedge stream_rst_n) begin
-    if (!stream_rst_n) begin
+  // cleared by the chip reset only, like the other status pulses
+  always_ff @(posedge clk_core or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
       long_line_pulse <= 1'b0;
     end else begin
       long_line_pulse <= state == WRITE && long_line;

@@ -1,5 +1,6 @@
 module sample_capture (
   input  logic        clk_sample,
+  input  logic        chip_rst_n,
   input  logic        rst_n,
   input  logic        sweep_done,
   input  logic        in_valid,
@@ -129,12 +130,21 @@ module sample_capture (
   always_ff @(posedge clk_sample or negedge rst_n) begin
     if (!rst_n) begin
       write_enable <= 1'b0;
-      drop_pulse   <= 1'b0;
-      clip_pulse   <= 1'b0;
     end else begin
       write_enable <= write;
-      drop_pulse   <= take_sample & block_first & ~admit;
-      clip_pulse   <= take_sample & clipped;
+    end
+  end
+
+  // status pulses
+  // Only the chip reset clears them, so that a drop or clip judged at the edge where a stream reset
+  // starts still reaches the counters and sticky bits.
+  always_ff @(posedge clk_sample or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      drop_pulse <= 1'b0;
+      clip_pulse <= 1'b0;
+    end else begin
+      drop_pulse <= take_sample & block_first & ~admit;
+      clip_pulse <= take_sample & clipped;
     end
   end
 
