@@ -4,18 +4,15 @@ HANDOFF_OPENROAD ?= openroad
 HANDOFF_THREADS ?= 3
 
 # inputs: the signed-off database and signoff's output for it
-# Release 1.2 is handed over: the first ECO's database (FLOW_VARIANT eco1), its signoff run and the patched
-# tree's bench for the virus activity. Release 1.1's views come from
-#   make handoff HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=. HANDOFF_TREE_TARGET=
 HANDOFF_FLOW ?= $(HANDOFF_ROOT)/build/flow
-HANDOFF_VARIANT ?= eco1
+HANDOFF_VARIANT ?= base
 HANDOFF_RESULTS ?= $(HANDOFF_FLOW)/results/ihp-sg13g2/baq_chip/$(HANDOFF_VARIANT)
-HANDOFF_TREE ?= $(HANDOFF_ROOT)/build/eco/tree
-HANDOFF_TREE_TARGET ?= eco-tree
+HANDOFF_TREE ?= $(HANDOFF_ROOT)
+HANDOFF_TREE_TARGET ?=
 HANDOFF_DATABASE ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS_IN ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_FLOORPLAN ?= $(HANDOFF_FLOW)/floorplan/floorplan.json
-HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/baq_chip_eco1
+HANDOFF_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/baq_chip
 HANDOFF_SDC_FUNC ?= $(HANDOFF_ROOT)/constraints/func.sdc
 HANDOFF_SDC_SHIFT ?= $(HANDOFF_ROOT)/constraints/shift.sdc
 HANDOFF_TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

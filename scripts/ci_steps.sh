@@ -23,12 +23,6 @@ step() {
 step model make model
 step cases make cases-check
 step function make function
-step eco-tree make -f eco/eco.mk eco-tree
-step eco-tree-bad make -f eco/eco.mk eco-tree-bad
-step eco-model make -f eco/eco.mk eco-model
-step eco-cases make -f eco/eco.mk eco-cases-check
-step eco-function make -f eco/eco.mk eco-function-ci
-step eco-fill-bad make eco1-fill-bad
 step place make place
 step early make early
 step floorplan make check-floorplan

@@ -21,7 +21,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 # the board's 10 pF lies above the output pads' own Liberty limits, inside their tables
 [[timing.macro_pin]]
 name = ["pad_clk_out/pad", "pad_out_valid/pad", "pad_out_data_*/pad", "pad_ring_dout/pad", "pad_ring_alert/pad"]
-reason = "the board load of 10 pF exceeds the output pads' Liberty capacitance limit, and the pads' delay tables reach 30 pF"
+reason = "the board load of 10 pF exceeds the output pads' Liberty capacitance limit, and lies inside their delay tables, which reach 30 pF for the 30 mA pads and 15 pF for the 16 mA pads (ring_dout, ring_alert)"
 
 # the pad cells' views join each locked corner
 [[corner]]
@@ -46,19 +46,24 @@ output_ns = [0.0, 8.0]
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config_ring.clear_toggle", "u_config_ring.core_ack", "u_config_ring.core_request", "u_config_ring.load_toggle", "u_config_ring.sample_ack", "u_config_ring.sample_request", "u_lane_*.u_block_metadata_queue.push_count*", "u_lane_*.u_block_metadata_queue.push_gray", "u_lane_*.u_block_metadata_queue.release_count*", "u_lane_*.u_block_metadata_queue.release_gray", "u_lane_*.u_range_gain.sweep_done", "u_output_port.read_slot*", "u_output_port.read_slot_gray", "u_packer.publish_slot*", "u_packer.write_slot_gray"]
-reason = "toggles of the ring handshakes, Gray block and slot counters of the metadata queues and the packer buffer, and the sweep-done level, each into a two-flop synchronizer"
+from = ["u_config_ring.clear_toggle", "u_config_ring.core_ack", "u_config_ring.core_request", "u_config_ring.load_toggle", "u_config_ring.sample_ack", "u_config_ring.sample_request", "u_lane_*.u_block_metadata_queue.push_gray", "u_lane_*.u_block_metadata_queue.push_count[2]", "u_lane_*.u_block_metadata_queue.release_gray", "u_lane_*.u_block_metadata_queue.release_count[2]", "u_lane_*.u_range_gain.sweep_done", "u_output_port.read_slot_gray", "u_output_port.read_slot[4]", "u_packer.write_slot_gray", "u_packer.publish_slot[4]"]
+reason = "toggles of the ring handshakes, Gray block and slot counters of the metadata queues and the packer buffer, and the sweep-done level, each into a two-flop synchronizer; a Gray counter's top bit equals its binary count's, so synthesis keeps one flop for both and the binary count's top bit is listed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_ring.core_soft_reset", "u_config_ring.sample_soft_reset", "u_core_domain_reset.held_n", "u_sample_domain_reset.held_n"]
+reason = "the soft reset bits into their domain, and each domain's reset into the other domain, each through a two-flop synchronizer ahead of a reset flop clocked in the receiving domain"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_config_ring.core_soft_reset", "u_config_ring.sample_soft_reset", "u_core_domain_reset_sync.stage2", "u_sample_domain_reset_sync.stage2"]
-reason = "the chip reset, the soft reset bits and each domain's reset as seen by the other domain reach only reset synchronizers"
+from = ["rst_n"]
+reason = "the chip reset reaches only the reset synchronizers of the three domains"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_lane_*.u_block_metadata_queue.g_entry*"]
-reason = "metadata entries are written a cycle before the Gray push count moves and are read only once the synchronized count shows them"
+reason = "metadata entries are written on the clk_sample edge that moves the Gray push count, and the core reads an entry two clk_core cycles after the first synchronizer stage takes the count, which the constraints bound to 8.33 ns"
 
 [[crossing]]
 scheme = "qualified"
