@@ -826,10 +826,9 @@ Clocks
 
 ``clk_core``, ``clk_sample`` and ``clk_ring`` are asynchronous to one
 another, and the board may derive them from independent sources.
-``clk_out`` is synchronous to ``clk_sample``. The core must run at least
-128/107 times faster than the sample clock delivers blocks (interface
-manual, Clocks and resets), and the block spacing of 112 ``clk_sample``
-cycles given under Sample inputs holds that at 120 and 100 MHz.
+``clk_out`` is synchronous to ``clk_sample``. The frequencies in the
+table are the highest allowed, and the interface manual (Clocks and
+resets) gives the ratios that the three input clocks must keep.
 
 In test mode, clock multiplexers replace ``clk_sample`` and ``clk_ring``
 by ``clk_core``, so ``clk_out`` then carries ``clk_core`` inverted.

@@ -25,15 +25,15 @@ use ``sg13g2_IOPadOut30mA``, and ``ring_dout`` and ``ring_alert`` use
    * - ``clk_core``
      - in
      -
-     - core clock, 120 MHz
+     - core clock
    * - ``clk_sample``
      - in
      -
-     - sample clock forwarded by the digitizer, 100 MHz
+     - sample clock forwarded by the digitizer
    * - ``clk_ring``
      - in
      -
-     - configuration ring clock, 25 MHz
+     - configuration ring clock
    * - ``rst_n``
      - in
      - async
@@ -80,9 +80,11 @@ Clocks and resets
 -----------------
 
 ``clk_core``, ``clk_sample`` and ``clk_ring`` are asynchronous to one
-another. The core must run at least 128/107 times faster than the sample
-clock delivers blocks, which the sustained limits below turn into a rule on
-the input.
+another. ``clk_core`` runs at up to 120 MHz, and at least 128/107 times as
+fast as ``clk_sample`` and twice as fast as ``clk_ring``. ``clk_sample``
+runs at up to 100 MHz and at least as fast as ``clk_ring``, and
+``clk_ring`` at up to 25 MHz. Times given in microseconds in this manual
+hold with every clock at its highest frequency.
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer in each domain. After the release, the core
