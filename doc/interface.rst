@@ -88,10 +88,11 @@ hold with every clock at its highest frequency.
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer in each domain. After the release, the core
-clears the valid bit of every gain memory word, which takes 512 ``clk_core``
-cycles, and the stream logic accepts no input until the sweep is done. The
-``ready`` status bit is then set. A line whose first sample arrives before
-that point is ignored whole.
+clears the valid bit of every gain memory word, and the stream logic accepts
+no input until this sweep is done. The sweep ends within 520 ``clk_core``
+cycles after ``rst_n`` rises, and the ``ready`` status bit is then set. A
+soft reset during the sweep does not stop it. A line whose first sample
+arrives before the sweep ends is ignored whole.
 
 The ring bits ``core_soft_reset`` and ``sample_soft_reset`` each hold one
 domain in reset while they are 1. A soft reset of either domain resets the
