@@ -84,7 +84,11 @@ another. ``clk_core`` runs at up to 120 MHz, and at least 128/107 times as
 fast as ``clk_sample`` and twice as fast as ``clk_ring``. ``clk_sample``
 runs at up to 100 MHz and at least as fast as ``clk_ring``, and
 ``clk_ring`` at up to 25 MHz. Times given in microseconds in this manual
-hold with every clock at its highest frequency.
+hold with every clock at its highest frequency. ``clk_ring`` may stop
+between ring accesses, after the load cycle, and ``clk_sample`` between
+lines, after the fifth rising edge that follows the end of a line. The
+output, the sample domain's status and the holding registers then wait for
+their clock.
 
 ``rst_n`` resets every domain. It is asserted asynchronously and released
 through a two-flop synchronizer in each domain. After the release, the core
