@@ -127,7 +127,8 @@ Sample input
 A line of a lane is a run of consecutive ``clk_sample`` cycles with the
 lane's valid at 1. It ends at the first cycle with valid at 0, so the
 shortest gap between lines is one cycle. Lines are numbered from 0 after
-each reset of the stream logic, modulo 1024, in each lane independently.
+each reset of the stream logic, modulo 1024, in each lane independently, a
+line whose blocks are all dropped included. An ignored line takes no number.
 
 A line is cut into blocks of 128 samples, numbered from 0 within the line.
 A line of length N has ceil(N/128) blocks, and the last one is short when N
