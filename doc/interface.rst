@@ -164,8 +164,10 @@ samples of consecutive blocks are at least 112 ``clk_sample`` cycles apart
 (at 100 MHz, 1.12 us, against 1.067 us of core time per block). A short
 block counts as a whole block, so lines of n samples need a gap of at least
 112 - n cycles. Beyond this limit, which blocks are dropped depends on
-synchronizer latency and is not specified; every record that leaves is
-still correct for its block.
+synchronizer latency and is not specified, but every record that leaves is
+still correct for its block. After input beyond this limit, the promise
+holds again for blocks that start 20 us after the last block that broke it
+in either lane.
 
 Block processing
 ----------------
