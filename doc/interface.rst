@@ -204,7 +204,7 @@ Word a is then written with its valid bit set and A', but only for b below
 512. Blocks 512 and above use word 511 and write nothing back, and set the
 lane's long-line sticky bit. The gain index is
 G = clamp(T + 16 - ((A' + 128) >> 8), 0, 47), where T is ``target``.
-A dropped block reads and writes nothing.
+A dropped block reads and writes nothing and sets no long-line bit.
 
 A gain memory word is written by exactly one block at a time, since the
 read, update and write of a block finish before the next block of the lane
@@ -444,11 +444,11 @@ status and the configuration just written.
    * - 132
      - ``v_long_line``
      - 0
-     - sticky: a V line had more than 512 blocks
+     - sticky: a V block of index 512 or above was processed
    * - 131
      - ``h_long_line``
      - 0
-     - sticky: an H line had more than 512 blocks
+     - sticky: an H block of index 512 or above was processed
    * - 130
      - ``pack_drop``
      - 0
