@@ -392,8 +392,10 @@ record leaves without gaps between its beats, unless a reset cuts it. Records of
 lanes interleave in the order in which they complete, which is free: a
 receiver separates them by the lane bit.
 
-The packer buffer holds 16 records. A record that finds no free slot when
-its traceback starts is dropped whole, the packer drop counter increments
+The packer buffer holds 16 records. A record keeps its slot until its last
+word has been read from the buffer, two ``clk_sample`` cycles before its
+last beat leaves. A record that finds no free slot when its traceback
+starts is dropped whole, the packer drop counter increments
 (saturating at 255) and its sticky bit is set. Within the sustained limits
 this never happens.
 
