@@ -510,12 +510,14 @@ bits above the length are ignored. The reset table gives every rank its own
 number in 3 bits (length field 2, codeword j). The table must be a prefix
 code for a decoder, but the chip does not check it.
 
-``ring_alert`` is the OR of the five drop and long-line sticky bits, and
-the clip bits take no part in it. A load with ``status_clear`` at 1 clears
-all three counters and the seven sticky bits; an event in the same
-``clk_core`` or ``clk_sample`` cycle as the clear is counted after it.
-``ready`` is not cleared. Status reaches the holding registers within 2 us
-of its event, so a load then shows it.
+A load with ``status_clear`` at 1 clears all three counters and the seven
+sticky bits, but not ``ready``. A clear acts within 2 us of its load, and an
+event in the same ``clk_core`` or ``clk_sample`` cycle as the clear is
+counted after it. Status reaches the holding registers within 2 us of an
+event or a clear, so a load then shows it. ``ring_alert`` is the OR of the
+five drop and long-line sticky bits, and the clip bits take no part in it.
+``ring_alert`` is taken from the holding registers, so it follows an event
+or a clear within the same 2 us.
 
 Releases 1.0 and 1.1 have no clip detection, and bits 135 and 134 read 0
 on them.
