@@ -530,10 +530,12 @@ The core copies the shadow registers into its own configuration within
 of the core's configuration (mode, lambda, code table, target and
 avg_shift) when its range gain is computed, and uses that copy throughout,
 including its header. A block that starts processing more than 2 us after a
-load uses the new configuration; for blocks inside that window either
+load uses the new configuration. For blocks inside that window either
 configuration may apply, but a lane never returns to the old one once a
 block used the new one. Mode, lambda and the code table therefore change
-only at block boundaries.
+only at block boundaries. Since a record does not name its code table, a new
+table must be loaded only after the records of the lines before it have
+left, and the next line must start more than 2 us after the load.
 
 The soft reset bits act through the reset synchronizers. The stream logic
 of both domains enters and leaves reset within four ``clk_core`` cycles plus
