@@ -606,7 +606,7 @@ From the southwest corner, running east.
      - ``sg13g2_IOPadOut16mA``
      - out
      - ``ring_alert``
-     - high while any sticky status bit is set
+     - high while any drop or long-line sticky bit is set
    * - 14
      - ``pad_iovdd_s1``
      - ``sg13g2_IOPadIOVdd``
