@@ -787,10 +787,13 @@ Loads and drivers
 
 Each output is timed into a 10 pF board load and each input is driven
 by a model of the kit's ``sg13g2_buf_4`` cell, in both modes. The 10 pF lies
-above the output pads' Liberty capacitance limit. The pads' delay tables
-reach 30 pF, so sign-off takes the delays from the tables and holds the
-output pad pins to the 10 pF of the constraints instead of the Liberty
-limit. A heavier board load is not covered by the sign-off.
+above the output pads' Liberty capacitance limit at every corner (2.095 pF
+for the 16 mA pad at the slow corner). The delay tables of the 30 mA pads
+(``sg13g2_IOPadOut30mA``) reach 30 pF, and those of the 16 mA pads of
+``ring_dout`` and ``ring_alert`` (``sg13g2_IOPadOut16mA``) reach 15 pF. The
+10 pF lies inside both tables, so sign-off takes the delays from the tables
+and holds the output pad pins to the 10 pF of the constraints instead of the
+Liberty limit. A heavier board load is not covered by the sign-off.
 
 Clocks
 ------
