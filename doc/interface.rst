@@ -72,9 +72,11 @@ use ``sg13g2_IOPadOut30mA``, and ``ring_dout`` and ``ring_alert`` use
      - scan shift enable and test mode, 0 in functional mode
 
 Every input is sampled on the rising edge of its clock. ``out_valid`` and
-``out_data`` change after the rising edge of ``clk_sample``, so the recorder
-samples them on the rising edge of ``clk_out``. ``ring_dout`` and
-``ring_alert`` change after the rising edge of ``clk_ring``.
+``out_data`` change only after rising edges of ``clk_sample``, also when a
+reset of the stream logic clears them, so the recorder samples them on the
+rising edge of ``clk_out``. Only ``rst_n`` clears them asynchronously.
+``ring_dout`` and ``ring_alert`` change after the rising edge of
+``clk_ring``.
 
 Clocks and resets
 -----------------
@@ -90,36 +92,39 @@ lines, after the fifth rising edge that follows the end of a line. The
 output, the sample domain's status and the holding registers then wait for
 their clock.
 
-``rst_n`` resets every domain. It is asserted asynchronously and released
-through a two-flop synchronizer in each domain. After the release, the core
-clears the valid bit of every gain memory word, and the stream logic accepts
-no input until this sweep is done. The sweep ends within 520 ``clk_core``
-cycles after ``rst_n`` rises, and the ``ready`` status bit is then set. A
-soft reset during the sweep does not stop it. A line whose first sample
-arrives before the sweep ends is ignored whole.
+``rst_n`` resets every domain. It is the only reset that is asserted
+asynchronously, and it is released through a two-flop synchronizer in each
+domain. After the release, the core clears the valid bit of every gain
+memory word, and the stream logic accepts no input until this sweep is
+done. The sweep ends within 520 ``clk_core`` cycles after ``rst_n`` rises,
+and the ``ready`` status bit is then set. A soft reset during the sweep
+does not stop it. A line whose first sample arrives before the sweep ends
+is ignored whole.
 
 The ring bits ``core_soft_reset`` and ``sample_soft_reset`` each hold one
 domain in reset while they are 1. A soft reset of either domain resets the
 stream logic of both domains: input framing, input buffer pointers, block
-metadata, the processing pipeline, the packer and the output port. Records
-in flight are lost whole; no partial record leaves the chip. The
-configuration, the gain memory contents, its valid bits, the drop counters
-and the sticky status bits are kept. No sweep follows a soft reset.
+metadata, the processing pipeline, the packer and the output port. The
+stream logic of each domain enters and leaves a soft reset on rising edges
+of its own clock. The configuration, the gain memory contents, its valid
+bits, the drop counters and the sticky status bits are kept. No sweep
+follows a soft reset.
 
-While any part of the stream logic is in reset, ``h_valid`` and ``v_valid``
-are ignored and ``out_valid`` is 0. A record whose beats are being sent when
-a reset starts is cut: ``out_valid`` falls before its last beat, and a
-receiver discards it. After the last reset ends, output resumes with the
-next complete record, and input resumes with the first line that starts
-(valid high after a cycle with it low) at least 16 ``clk_sample`` cycles
-after the stream logic of both domains has left reset, and for ``rst_n``
-after the sweep. A line that starts earlier is either taken whole or
-ignored whole. Line numbers restart at 0 after every reset of the stream
-logic.
+Records that have not begun to leave when a reset starts are lost whole. A
+record whose beats are being sent is cut: ``out_valid`` falls before its
+last beat, and a receiver discards it. While the stream logic of the sample
+domain is in reset, ``h_valid`` and ``v_valid`` are ignored and
+``out_valid`` and ``out_data`` are 0, except that a soft reset clears them
+only at the next rising edge of ``clk_sample``. After the last reset ends,
+output resumes with the next complete record, and input resumes with the
+first line that starts (valid high after a cycle with it low) at least 16
+``clk_sample`` cycles after the stream logic of both domains has left
+reset, and for ``rst_n`` after the sweep. A line that starts earlier is
+either taken whole or ignored whole.
 
 The ring domain is reset only by ``rst_n``. Its first two rising edges of
-``clk_ring`` after ``rst_n`` rises are still in reset and shift nothing; the
-ring shifts from the third.
+``clk_ring`` after ``rst_n`` rises are still in reset and shift nothing, and
+the ring shifts from the third.
 
 Sample input
 ------------
@@ -152,9 +157,14 @@ Input clipping
 
 A lane's clip sticky bit is set by every sample taken into a line whose I or
 Q is at a full-scale code, -128 or +127. A sample counts whether its block
-is admitted or dropped. Samples of an ignored line, and samples that arrive
-while the stream logic is in reset, are not taken and set nothing. The bit
-stays set until a status clear or a chip reset.
+is admitted or dropped. A sample that arrives before the load that sets a
+soft reset bit is taken as usual and sets its clip bit and, as the first
+sample of a dropped block, the drop count. Samples that arrive after that
+load, before the stream logic is in reset, may be discarded with the
+stream, and whether they set these bits is not specified. Samples of an
+ignored line, and samples that arrive while the stream logic is in reset,
+are not taken and set nothing. The bit stays set until a status clear or a
+chip reset.
 
 Sustained limits
 ~~~~~~~~~~~~~~~~
@@ -526,20 +536,21 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The core copies the shadow registers into its own configuration within
-1 us of a load, and again whenever it leaves reset. Each block takes a copy
-of the core's configuration (mode, lambda, code table, target and
-avg_shift) when its range gain is computed, and uses that copy throughout,
-including its header. A block that starts processing more than 2 us after a
-load uses the new configuration. For blocks inside that window either
-configuration may apply, but a lane never returns to the old one once a
-block used the new one. Mode, lambda and the code table therefore change
-only at block boundaries. Since a record does not name its code table, a new
-table must be loaded only after the records of the lines before it have
-left, and the next line must start more than 2 us after the load.
+1 us of every load, also while the stream logic is in reset, and a chip
+reset sets both to their reset values. Each block takes a copy of the
+core's configuration (mode, lambda, code table, target and avg_shift) when
+its range gain is computed, and uses that copy throughout, including its
+header. A block that starts processing more than 2 us after a load uses the
+new configuration. For blocks inside that window either configuration may
+apply, but a lane never returns to the old one once a block used the new
+one. Mode, lambda and the code table therefore change only at block
+boundaries. Since a record does not name its code table, a new table must
+be loaded only after the records of the lines before it have left, and the
+next line must start more than 2 us after the load.
 
-The soft reset bits act through the reset synchronizers. The stream logic
-of both domains enters and leaves reset within four ``clk_core`` cycles plus
-four ``clk_sample`` cycles after the load that sets or clears the bit.
+The stream logic of both domains enters and leaves reset within four
+``clk_core`` cycles plus four ``clk_sample`` cycles after the load that sets
+or clears a soft reset bit.
 
 Behaviour at the edges
 ----------------------
