@@ -863,8 +863,10 @@ the final netlist and holds it to the structure of its scheme.
      - reset synchronizers only
    * - qualified
      - block metadata queue entries
-     - written a cycle before the Gray push count moves, read once the
-       synchronized count shows them
+     - written on or before the ``clk_sample`` edge on which ``push_gray``
+       moves, and read by the core two ``clk_core`` cycles after the first
+       synchronizer stage takes the new count, so they have settled within
+       the 8.33 ns to which the constraints bound their paths
    * - qualified
      - ring shadow registers
      - stable while the core copies them, a fixed delay after the
