@@ -839,8 +839,8 @@ by ``clk_core``, so ``clk_out`` then carries ``clk_core`` inverted.
 Crossings
 ~~~~~~~~~
 
-Each crossing between the asynchronous domains ends in a two-flop
-synchronizer, reaches only reset synchronizers, or is data held stable
+``rst_n`` reaches only the reset synchronizers. Every crossing between the
+asynchronous domains ends in a two-flop synchronizer or is data held stable
 while a synchronized signal qualifies it. The sign-off configuration lists
 each with its scheme, and signoff's crossings check finds every crossing of
 the final netlist and holds it to the structure of its scheme.
@@ -853,13 +853,17 @@ the final netlist and holds it to the structure of its scheme.
      - Signals
      - Handling
    * - synchronizer
-     - ring handshake toggles (load, clear, core and sample request and
-       acknowledge), Gray push and release counts of the block metadata
-       queues, Gray slot pointers of the packer buffer, ``sweep_done``
+     - toggles of the ring handshakes (``load_toggle``, ``clear_toggle``,
+       ``core_request``, ``core_ack``, ``sample_request``, ``sample_ack``),
+       Gray counters of the block metadata queues (``push_gray``,
+       ``release_gray``) and of the packer buffer (``read_slot_gray``,
+       ``write_slot_gray``), ``sweep_done``, the soft reset bits
+       (``core_soft_reset``, ``sample_soft_reset``) and each domain's reset
+       into the other domain (``core_domain_rst_n``,
+       ``sample_domain_rst_n``)
      - two-flop synchronizer in the receiving domain
    * - reset
-     - ``rst_n``, ``core_soft_reset``, ``sample_soft_reset``, and each
-       domain's reset as seen by the other (functional mode)
+     - ``rst_n``
      - reset synchronizers only
    * - qualified
      - block metadata queue entries
@@ -868,13 +872,16 @@ the final netlist and holds it to the structure of its scheme.
        synchronizer stage takes the new count, so they have settled within
        the 8.33 ns to which the constraints bound their paths
    * - qualified
-     - ring shadow registers
+     - ring shadow registers (``config_shadow``)
      - stable while the core copies them, a fixed delay after the
        synchronized load toggle
    * - qualified
-     - core and sample status snapshots
-     - held while their request toggle is pending, taken into the holding
-       registers after the synchronized request
+     - core and sample status snapshots (``core_snapshot``,
+       ``sample_snapshot``)
+     - held at least two ``clk_ring`` cycles under their request toggle
+       before the ring takes them into the holding registers, which is why
+       the paths from ``clk_core`` and ``clk_sample`` to ``clk_ring`` are
+       bounded to the 40 ns ring period
 
 The constraints bound each path between two clocks as below, without
 clock latency, and drop its hold check.
@@ -907,14 +914,16 @@ clock latency, and drop its hold check.
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer in each domain. A domain leaves reset on edges of its clock,
-so each clock must run for its domain to leave reset. No minimum pulse
-width is specified. The project's four-state check, an RTL simulation,
-holds ``rst_n`` low for 200 ns with the three clocks running and finds no
-control output at X or Z after reset (run r13). While any stream logic is
-in reset, ``out_valid`` is 0, and ``out_data`` is 0 whenever ``out_valid``
-is 0.
+``rst_n`` is the only reset that is asserted asynchronously. It is
+released through a two-flop reset synchronizer in each domain, so a domain
+leaves reset on edges of its clock, and each clock must run for its domain
+to leave reset. No minimum pulse width is specified. The project's
+four-state check, an RTL simulation, holds ``rst_n`` low for 200 ns with
+the three clocks running and finds no control output at X or Z after reset
+(run r13). ``rst_n`` clears ``out_valid`` and ``out_data`` asynchronously,
+and a soft reset clears them at a rising edge of ``clk_sample``. Both stay
+0 while the stream logic of the sample domain is in reset, and
+``out_data`` is 0 whenever ``out_valid`` is 0.
 
 After power-up the sequence is:
 
@@ -924,24 +933,29 @@ After power-up the sequence is:
    ``clk_ring`` and shifts from the third.
 3. Write the configuration through the ring. The core takes a copy within
    1 us of the load.
-4. Meanwhile the core clears the valid bit of each gain memory word in 512
-   ``clk_core`` cycles (4.27 us at 120 MHz) and then sets ``ready``
-   (ring bit 133), which the host reads through the ring.
+4. Meanwhile the core clears the valid bit of each gain memory word,
+   which ends within 520 ``clk_core`` cycles (4.33 us at 120 MHz) after
+   ``rst_n`` rises, and then sets ``ready`` (ring bit 133), which the host
+   reads through the ring.
 5. Start the lines. A line is accepted when it starts at least 16
    ``clk_sample`` cycles after both domains' stream logic has left reset
    and after the sweep. A line that starts earlier is either taken whole or
    ignored whole.
 
 The ring bits ``core_soft_reset`` (bit 109) and ``sample_soft_reset``
-(bit 110) each hold one domain in reset while they are 1, through the same
-synchronizers. Either one resets the stream logic of both domains, and the
-stream logic enters and leaves reset within four ``clk_core`` cycles plus
-four ``clk_sample`` cycles after the ring load that sets or clears the bit.
-Records in flight are lost whole. A record being sent when the reset starts
-is cut, with ``out_valid`` falling before its last beat, and the recorder
-must discard it. The configuration, the gain memory and its valid bits,
-the drop counters and the sticky status bits are kept, and no sweep
-follows. The ring domain itself is reset only by ``rst_n``.
+(bit 110) each hold one domain in reset while they are 1, and either one
+resets the stream logic of both domains. Each bit reaches its domain
+through a two-flop data synchronizer, and each domain's reset reaches the
+other domain through another. The stream logic of both domains therefore
+enters and leaves reset on edges of its own clock, within four
+``clk_core`` cycles plus four ``clk_sample`` cycles after the ring load
+that sets or clears the bit. Records not yet sent are lost whole. A record
+being sent when the reset starts is cut, with ``out_valid`` falling before
+its last beat, and the recorder must discard it. The configuration, the
+gain memory and its valid bits, the drop counters and the sticky status
+bits are kept, and no sweep follows. A sample that arrives before the load
+still reaches the drop counters and clip bits. The ring domain itself is
+reset only by ``rst_n``.
 
 Test mode and scan
 ------------------
@@ -950,7 +964,8 @@ Test mode and scan
 the board. With ``test_mode`` at 1:
 
 - ``clk_core`` clocks all flops through the clock multiplexers.
-- The synchronized resets are held inactive, so ``rst_n`` has no effect.
+- The reset synchronizers and the stream reset flops hold their outputs
+  inactive, so neither ``rst_n`` nor the soft reset bits have an effect.
 - ``out_data[3:0]`` carry the four scan chain outputs in place of the
   record stream.
 - ``clk_out`` carries ``clk_core`` inverted.
