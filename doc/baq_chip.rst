@@ -47,23 +47,95 @@ Clocks and modes
 
 Two modes are signed off. In ``func``, ``test_mode`` and ``scan_en`` are 0.
 In ``shift`` both are 1, the clock multiplexers replace ``clk_sample`` and
-``clk_ring`` by ``clk_core``, every synchronized reset is held inactive, and
-every flop shifts at 25 MHz. Every clock gate is ``sg13g2_slgcp_1`` behind
-the ``clock_gate`` wrapper with its scan enable on ``scan_en``, so gating
-stays live in both modes.
+``clk_ring`` by ``clk_core``, every reset synchronizer and stream reset flop
+holds its output inactive, and every flop shifts at 25 MHz. Every clock gate
+is ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its scan enable
+on ``scan_en``, so gating stays live in both modes.
 
 Resets
 ------
 
-``rst_n`` is asserted asynchronously and released through a two-flop reset
-synchronizer in each domain. The ring bits ``core_soft_reset`` and
-``sample_soft_reset`` reset one domain through the same synchronizers. A
-reset of either the core or the sample domain resets the stream logic of
-both, because each side sees the other's reset through a reset synchronizer
-in its own domain, and neither accepts a transfer until both are out of
-reset. The configuration, the gain memory and its valid bits, and the status
-counters are kept. After ``rst_n`` alone, the core clears the valid bit of
-every gain memory word in 512 cycles before the first line is accepted.
+``rst_n`` is the only reset that is asserted asynchronously. It is released
+through a two-flop reset synchronizer in each domain, and the chip reset of
+each domain clears every other reset flop of that domain.
+
+The soft reset bits ``core_soft_reset`` and ``sample_soft_reset`` are
+``clk_ring`` flops in the configuration ring. Each passes through a two-flop
+data synchronizer into its domain, where a ``stream_reset`` flop registers
+the domain reset on the domain's own clock. Each domain reset reaches the
+other domain through another two-flop synchronizer. The stream reset of
+each domain is registered on its own clock from the synchronized soft bit
+and the other domain's synchronized reset, so a reset of either domain
+resets the stream logic of both, and both stream resets assert and release
+on edges of their own clock. A soft reset takes three edges of its domain's
+clock to assert or release the stream logic of that domain, and the other
+domain follows three of its own edges later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Input
+     - Output
+   * - ``u_core_reset_sync``, ``u_sample_reset_sync``,
+       ``u_ring_reset_sync``
+     - ``reset_synchronizer``
+     - own domain
+     - ``rst_n``
+     - ``core_chip_rst_n``, ``sample_chip_rst_n``, ``ring_rst_n``
+   * - ``u_core_soft_reset_sync``
+     - ``synchronizer``
+     - ``clk_core``
+     - ``core_soft_reset``
+     - ``core_soft_reset_sync``
+   * - ``u_sample_soft_reset_sync``
+     - ``synchronizer``
+     - ``clk_sample``
+     - ``sample_soft_reset``
+     - ``sample_soft_reset_sync``
+   * - ``u_core_domain_reset``
+     - ``stream_reset``
+     - ``clk_core``
+     - ``core_soft_reset_sync``
+     - ``core_domain_rst_n``
+   * - ``u_sample_domain_reset``
+     - ``stream_reset``
+     - ``clk_sample``
+     - ``sample_soft_reset_sync``
+     - ``sample_domain_rst_n``
+   * - ``u_sample_domain_reset_sync``
+     - ``synchronizer``
+     - ``clk_core``
+     - ``sample_domain_rst_n``
+     - ``sample_domain_rst_n_core``
+   * - ``u_core_domain_reset_sync``
+     - ``synchronizer``
+     - ``clk_sample``
+     - ``core_domain_rst_n``
+     - ``core_domain_rst_n_sample``
+   * - ``u_core_stream_reset``
+     - ``stream_reset``
+     - ``clk_core``
+     - ``core_soft_reset_sync``, ``sample_domain_rst_n_core``
+     - ``core_stream_rst_n``
+   * - ``u_sample_stream_reset``
+     - ``stream_reset``
+     - ``clk_sample``
+     - ``sample_soft_reset_sync``, ``core_domain_rst_n_sample``
+     - ``sample_stream_rst_n``
+
+The output port clears ``out_valid`` and ``out_data`` as data on a
+``clk_sample`` edge when its stream reset asserts, so a cut record keeps the
+recorder's setup and hold, and only ``rst_n`` clears them asynchronously.
+The drop, clip, long-line and packer drop pulses are cleared only by the
+chip reset, so an event judged at the edge where a stream reset starts still
+reaches the counters and sticky bits. The configuration, the gain memory
+and its valid bits, and the status counters and sticky bits are kept
+through a soft reset. After ``rst_n`` alone, the core clears the valid bit
+of every gain memory word in 512 cycles before the first line is accepted.
+The sweep runs on the chip reset, so a soft reset does not stop it.
 
 Pipeline
 --------
