@@ -25,15 +25,15 @@ use ``sg13g2_IOPadOut30mA``, and ``ring_dout`` and ``ring_alert`` use
    * - ``clk_core``
      - in
      -
-     - core clock, 120 MHz
+     - core clock
    * - ``clk_sample``
      - in
      -
-     - sample clock forwarded by the digitizer, 100 MHz
+     - sample clock forwarded by the digitizer
    * - ``clk_ring``
      - in
      -
-     - configuration ring clock, 25 MHz
+     - configuration ring clock
    * - ``rst_n``
      - in
      - async
@@ -72,47 +72,59 @@ use ``sg13g2_IOPadOut30mA``, and ``ring_dout`` and ``ring_alert`` use
      - scan shift enable and test mode, 0 in functional mode
 
 Every input is sampled on the rising edge of its clock. ``out_valid`` and
-``out_data`` change after the rising edge of ``clk_sample``, so the recorder
-samples them on the rising edge of ``clk_out``. ``ring_dout`` and
-``ring_alert`` change after the rising edge of ``clk_ring``.
+``out_data`` change only after rising edges of ``clk_sample``, also when a
+reset of the stream logic clears them, so the recorder samples them on the
+rising edge of ``clk_out``. Only ``rst_n`` clears them asynchronously.
+``ring_dout`` and ``ring_alert`` change after the rising edge of
+``clk_ring``.
 
 Clocks and resets
 -----------------
 
 ``clk_core``, ``clk_sample`` and ``clk_ring`` are asynchronous to one
-another. The core must run at least 128/107 times faster than the sample
-clock delivers blocks, which the sustained limits below turn into a rule on
-the input.
+another. ``clk_core`` runs at up to 120 MHz, and at least 128/107 times as
+fast as ``clk_sample`` and twice as fast as ``clk_ring``. ``clk_sample``
+runs at up to 100 MHz and at least as fast as ``clk_ring``, and
+``clk_ring`` at up to 25 MHz. Times given in microseconds in this manual
+hold with every clock at its highest frequency. ``clk_ring`` may stop
+between ring accesses, after the load cycle, and ``clk_sample`` between
+lines, after the fifth rising edge that follows the end of a line. The
+output, the sample domain's status and the holding registers then wait for
+their clock.
 
-``rst_n`` resets every domain. It is asserted asynchronously and released
-through a two-flop synchronizer in each domain. After the release, the core
-clears the valid bit of every gain memory word, which takes 512 ``clk_core``
-cycles, and the stream logic accepts no input until the sweep is done. The
-``ready`` status bit is then set. A line whose first sample arrives before
-that point is ignored whole.
+``rst_n`` resets every domain. It is the only reset that is asserted
+asynchronously, and it is released through a two-flop synchronizer in each
+domain. After the release, the core clears the valid bit of every gain
+memory word, and the stream logic accepts no input until this sweep is
+done. The sweep ends within 520 ``clk_core`` cycles after ``rst_n`` rises,
+and the ``ready`` status bit is then set. A soft reset during the sweep
+does not stop it. A line whose first sample arrives before the sweep ends
+is ignored whole.
 
 The ring bits ``core_soft_reset`` and ``sample_soft_reset`` each hold one
 domain in reset while they are 1. A soft reset of either domain resets the
 stream logic of both domains: input framing, input buffer pointers, block
-metadata, the processing pipeline, the packer and the output port. Records
-in flight are lost whole; no partial record leaves the chip. The
-configuration, the gain memory contents, its valid bits, the drop counters
-and the sticky status bits are kept. No sweep follows a soft reset.
+metadata, the processing pipeline, the packer and the output port. The
+stream logic of each domain enters and leaves a soft reset on rising edges
+of its own clock. The configuration, the gain memory contents, its valid
+bits, the drop counters and the sticky status bits are kept. No sweep
+follows a soft reset.
 
-While any part of the stream logic is in reset, ``h_valid`` and ``v_valid``
-are ignored and ``out_valid`` is 0. A record whose beats are being sent when
-a reset starts is cut: ``out_valid`` falls before its last beat, and a
-receiver discards it. After the last reset ends, output resumes with the
-next complete record, and input resumes with the first line that starts
-(valid high after a cycle with it low) at least 16 ``clk_sample`` cycles
-after the stream logic of both domains has left reset, and for ``rst_n``
-after the sweep. A line that starts earlier is either taken whole or
-ignored whole. Line numbers restart at 0 after every reset of the stream
-logic.
+Records that have not begun to leave when a reset starts are lost whole. A
+record whose beats are being sent is cut: ``out_valid`` falls before its
+last beat, and a receiver discards it. While the stream logic of the sample
+domain is in reset, ``h_valid`` and ``v_valid`` are ignored and
+``out_valid`` and ``out_data`` are 0, except that a soft reset clears them
+only at the next rising edge of ``clk_sample``. After the last reset ends,
+output resumes with the next complete record, and input resumes with the
+first line that starts (valid high after a cycle with it low) at least 16
+``clk_sample`` cycles after the stream logic of both domains has left
+reset, and for ``rst_n`` after the sweep. A line that starts earlier is
+either taken whole or ignored whole.
 
 The ring domain is reset only by ``rst_n``. Its first two rising edges of
-``clk_ring`` after ``rst_n`` rises are still in reset and shift nothing; the
-ring shifts from the third.
+``clk_ring`` after ``rst_n`` rises are still in reset and shift nothing, and
+the ring shifts from the third.
 
 Sample input
 ------------
@@ -120,7 +132,8 @@ Sample input
 A line of a lane is a run of consecutive ``clk_sample`` cycles with the
 lane's valid at 1. It ends at the first cycle with valid at 0, so the
 shortest gap between lines is one cycle. Lines are numbered from 0 after
-each reset of the stream logic, modulo 1024, in each lane independently.
+each reset of the stream logic, modulo 1024, in each lane independently, a
+line whose blocks are all dropped included. An ignored line takes no number.
 
 A line is cut into blocks of 128 samples, numbered from 0 within the line.
 A line of length N has ceil(N/128) blocks, and the last one is short when N
@@ -144,9 +157,14 @@ Input clipping
 
 A lane's clip sticky bit is set by every sample taken into a line whose I or
 Q is at a full-scale code, -128 or +127. A sample counts whether its block
-is admitted or dropped. Samples of an ignored line, and samples that arrive
-while the stream logic is in reset, are not taken and set nothing. The bit
-stays set until a status clear or a chip reset.
+is admitted or dropped. A sample that arrives before the load that sets a
+soft reset bit is taken as usual and sets its clip bit and, as the first
+sample of a dropped block, the drop count. Samples that arrive after that
+load, before the stream logic is in reset, may be discarded with the
+stream, and whether they set these bits is not specified. Samples of an
+ignored line, and samples that arrive while the stream logic is in reset,
+are not taken and set nothing. The bit stays set until a status clear or a
+chip reset.
 
 Sustained limits
 ~~~~~~~~~~~~~~~~
@@ -156,8 +174,10 @@ samples of consecutive blocks are at least 112 ``clk_sample`` cycles apart
 (at 100 MHz, 1.12 us, against 1.067 us of core time per block). A short
 block counts as a whole block, so lines of n samples need a gap of at least
 112 - n cycles. Beyond this limit, which blocks are dropped depends on
-synchronizer latency and is not specified; every record that leaves is
-still correct for its block.
+synchronizer latency and is not specified, but every record that leaves is
+still correct for its block. After input beyond this limit, the promise
+holds again for blocks that start 20 us after the last block that broke it
+in either lane.
 
 Block processing
 ----------------
@@ -194,7 +214,7 @@ Word a is then written with its valid bit set and A', but only for b below
 512. Blocks 512 and above use word 511 and write nothing back, and set the
 lane's long-line sticky bit. The gain index is
 G = clamp(T + 16 - ((A' + 128) >> 8), 0, 47), where T is ``target``.
-A dropped block reads and writes nothing.
+A dropped block reads and writes nothing and sets no long-line bit.
 
 A gain memory word is written by exactly one block at a time, since the
 read, update and write of a block finish before the next block of the lane
@@ -382,8 +402,10 @@ record leaves without gaps between its beats, unless a reset cuts it. Records of
 lanes interleave in the order in which they complete, which is free: a
 receiver separates them by the lane bit.
 
-The packer buffer holds 16 records. A record that finds no free slot when
-its traceback starts is dropped whole, the packer drop counter increments
+The packer buffer holds 16 records. A record keeps its slot until its last
+word has been read from the buffer, two ``clk_sample`` cycles before its
+last beat leaves. A record that finds no free slot when its traceback
+starts is dropped whole, the packer drop counter increments
 (saturating at 255) and its sticky bit is set. Within the sustained limits
 this never happens.
 
@@ -434,11 +456,11 @@ status and the configuration just written.
    * - 132
      - ``v_long_line``
      - 0
-     - sticky: a V line had more than 512 blocks
+     - sticky: a V block of index 512 or above was processed
    * - 131
      - ``h_long_line``
      - 0
-     - sticky: an H line had more than 512 blocks
+     - sticky: an H block of index 512 or above was processed
    * - 130
      - ``pack_drop``
      - 0
@@ -498,12 +520,14 @@ bits above the length are ignored. The reset table gives every rank its own
 number in 3 bits (length field 2, codeword j). The table must be a prefix
 code for a decoder, but the chip does not check it.
 
-``ring_alert`` is the OR of the five drop and long-line sticky bits, and
-the clip bits take no part in it. A load with ``status_clear`` at 1 clears
-all three counters and the seven sticky bits; an event in the same
-``clk_core`` or ``clk_sample`` cycle as the clear is counted after it.
-``ready`` is not cleared. Status reaches the holding registers within 2 us
-of its event, so a load then shows it.
+A load with ``status_clear`` at 1 clears all three counters and the seven
+sticky bits, but not ``ready``. A clear acts within 2 us of its load, and an
+event in the same ``clk_core`` or ``clk_sample`` cycle as the clear is
+counted after it. Status reaches the holding registers within 2 us of an
+event or a clear, so a load then shows it. ``ring_alert`` is the OR of the
+five drop and long-line sticky bits, and the clip bits take no part in it.
+``ring_alert`` is taken from the holding registers, so it follows an event
+or a clear within the same 2 us.
 
 Releases 1.0 and 1.1 have no clip detection, and bits 135 and 134 read 0
 on them.
@@ -512,18 +536,21 @@ Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
 
 The core copies the shadow registers into its own configuration within
-1 us of a load, and again whenever it leaves reset. Each block takes a copy
-of the core's configuration (mode, lambda, code table, target and
-avg_shift) when its range gain is computed, and uses that copy throughout,
-including its header. A block that starts processing more than 2 us after a
-load uses the new configuration; for blocks inside that window either
-configuration may apply, but a lane never returns to the old one once a
-block used the new one. Mode, lambda and the code table therefore change
-only at block boundaries.
+1 us of every load, also while the stream logic is in reset, and a chip
+reset sets both to their reset values. Each block takes a copy of the
+core's configuration (mode, lambda, code table, target and avg_shift) when
+its range gain is computed, and uses that copy throughout, including its
+header. A block that starts processing more than 2 us after a load uses the
+new configuration. For blocks inside that window either configuration may
+apply, but a lane never returns to the old one once a block used the new
+one. Mode, lambda and the code table therefore change only at block
+boundaries. Since a record does not name its code table, a new table must
+be loaded only after the records of the lines before it have left, and the
+next line must start more than 2 us after the load.
 
-The soft reset bits act through the reset synchronizers. The stream logic
-of both domains enters and leaves reset within four ``clk_core`` cycles plus
-four ``clk_sample`` cycles after the load that sets or clears the bit.
+The stream logic of both domains enters and leaves reset within four
+``clk_core`` cycles plus four ``clk_sample`` cycles after the load that sets
+or clears a soft reset bit.
 
 Behaviour at the edges
 ----------------------
