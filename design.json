@@ -74,7 +74,8 @@
       "+test=resets",
       "+test=edges",
       "+test=long_line",
-      "+test=clip"
+      "+test=clip",
+      "+test=cut"
     ]
   },
   "spec": "doc/interface.rst",

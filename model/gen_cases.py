@@ -125,6 +125,7 @@ class Case:
         self.segments = {}
         self.records = []
         self.figure = None
+        self.cuts = None
         self.tracks = {lane: Track(number) for lane, number in LANES.items()}
         self.taken = {"h": None, "v": None}
         self.lane_free = {"h": 0, "v": 0}
@@ -247,15 +248,26 @@ class Case:
         self.busy_until = max(self.busy_until, int(math.ceil(late)) + 1)
         return early, late
 
+    def load_ps(self, at):
+        """The time in ps of the rising clk_ring edge that loads an access the bench starts at the
+        clk_sample edge of cycle at, from the bench's clock phases."""
+        start = SAMPLE_PHASE_PS + at * self.sample_ps
+        falling = RING_PHASE_PS + self.ring_ps // 2
+        first = falling + self.ring_ps * ((start - falling) // self.ring_ps + 1)
+        return first + RING_BITS * self.ring_ps + self.ring_ps // 2
+
+    def load_cycle(self, at):
+        """The cycle of the last clk_sample edge before the load of an access from cycle at, or
+        None where the bench's start one cycle late would move the load or an edge meets it."""
+        load = self.load_ps(at)
+        if load != self.load_ps(at + 1) or (load - SAMPLE_PHASE_PS) % self.sample_ps == 0:
+            return None
+        return (load - SAMPLE_PHASE_PS) // self.sample_ps
+
     def clear_cycle(self, at):
         """The cycle of the clk_sample edge at which a status clear shifted in from cycle at
         reaches the sample domain's sticky bits, from the bench's clock phases."""
-        sample_ps, ring_ps = self.sample_ps, self.ring_ps
-        start = SAMPLE_PHASE_PS + at * sample_ps
-        falling = RING_PHASE_PS + ring_ps // 2
-        first = falling + ring_ps * ((start - falling) // ring_ps + 1)
-        load = first + RING_BITS * ring_ps + ring_ps // 2
-        synchronized = (load - SAMPLE_PHASE_PS) // sample_ps + 1
+        synchronized = (self.load_ps(at) - SAMPLE_PHASE_PS) // self.sample_ps + 1
         return synchronized + 2
 
     def clip_state(self, lane, first, last):
@@ -409,7 +421,9 @@ class Case:
     def end(self, at=None):
         at = max(self.busy_until, self.ring_free) + 10 if at is None else at
         assert at >= self.busy_until
-        self.add(at, ([f"figure {self.figure}"] if self.figure else []) + [f"end {at}"])
+        closing = [f"figure {self.figure}"] if self.figure else []
+        closing += [f"cuts {self.cuts}"] if self.cuts is not None else []
+        self.add(at, closing + [f"end {at}"])
 
     # output
 
@@ -1082,6 +1096,59 @@ def build_clip():
     return case
 
 
+# cut
+#   scalar records of 26 words in both lanes, so that the output is busy for 104 of every 128 cycles
+#   core_soft_reset, then sample_soft_reset, loaded while a record is on the output, by a clk_ring
+#   edge that falls while clk_sample is high, between its edges
+#   out_valid and out_data change only at clk_sample edges, and each reset cuts exactly one record
+#   whole records again after each reset
+
+# The records of a block start to leave about 258 clk_sample cycles after its last sample (clk_core
+# at 8.33 ns), and the two lanes' records of a block take 104 cycles together. This latency is the
+# chip's, not the interface's, so the case states the number of cut records to show that each load
+# met a record on the output.
+OUTPUT_LATENCY = 258
+PAIR_CYCLES = 104
+
+
+def build_cut():
+    case = Case("cut", (8330, 10000, 40000), 1111,
+                ["soft resets loaded in mid-record, with clk_sample high at the load"])
+    rng = case.rng
+    spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
+    # avg_shift 0, so that no gain word depends on where a reset cut the processing
+    first_config(case, Config(avg_shift=0, h_scalar=True, v_scalar=True))
+    count = 10 * model.BLOCK
+    at = 1000
+    for name in ("core_soft_reset", "sample_soft_reset"):
+        # load early in block 3's records, about 8 us into the line, so that the reset starts in
+        # the first of them however many cycles it takes
+        aim = at + 4 * model.BLOCK + OUTPUT_LATENCY + PAIR_CYCLES // 5
+        starts = [start for start in range(case.ring_free, aim) if case.load_cycle(start) is not None]
+        set_at = min(starts, key=lambda start: abs(case.load_cycle(start) - aim))
+        assert abs(case.load_cycle(set_at) - aim) <= 4, (case.name, set_at)
+        high = (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps
+        assert 0 < high < case.sample_ps // 2, (case.name, high)
+
+        started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET)
+        prefix = case.segment("prefix")
+        for lane in "hv":
+            case.line(lane, at, echo(rng, count, 20.0), prefix, cut=started[0])
+        case.stream_reset(ended[1])
+
+        # whole records after the reset
+        exact = case.segment("exact")
+        resume = case.accept_from + 100
+        for lane in "hv":
+            case.line(lane, resume, echo(rng, 3 * model.BLOCK, 20.0), exact)
+        at = resume + 3 * model.BLOCK + case.cycles(SETTLE_NS)
+
+    case.cuts = 2
+    status_check(case, max(at, case.ring_free), case.shadow)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": build_workload,
     "virus": build_virus,
@@ -1093,6 +1160,7 @@ CASES = {
     "edges": build_edges,
     "long_line": build_long_line,
     "clip": build_clip,
+    "cut": build_cut,
 }
 
 

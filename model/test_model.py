@@ -400,6 +400,8 @@ def test_case_format():
                 last_rec[lane] = seg
             elif kind == "end":
                 assert position == len(body) and time >= max(lane_free.values()) - 1
+            elif kind == "cuts":
+                assert len(words) == 2 and int(words[1]) > 0
             else:
                 assert kind in ("rst", "figure"), kind
 
@@ -484,6 +486,32 @@ def test_clip_case_positions():
     for lane, clips in found.items():
         assert {position for position, _, _ in clips} == set(range(model.BLOCK)), lane
         assert {(component, value) for _, component, value in clips} == {(0, 0x80), (0, 0x7F), (1, 0x80), (1, 0x7F)}, lane
+
+
+def ring_lines(name):
+    lines = built_cases()[name].render().splitlines()
+    return [line.split() for line in lines if line.startswith("ring ")]
+
+
+def test_load_cycle():
+    case = gen_cases.Case("load", (8330, 10000, 40000), 1, [])
+    for at in range(100, 140):
+        load = case.load_ps(at)
+        assert (load - gen_cases.SAMPLE_PHASE_PS) % 10000 == 2800
+        edge = case.load_cycle(at)
+        assert (edge is None) == (load != case.load_ps(at + 1))
+        if edge is not None:
+            assert edge * 10000 + gen_cases.SAMPLE_PHASE_PS < load < (edge + 1) * 10000 + gen_cases.SAMPLE_PHASE_PS
+
+
+def test_cut_loads():
+    case = built_cases()["cut"]
+    assert case.cuts == 2
+    for words in ring_lines("cut"):
+        config = model.Config.from_bits(int(words[2], 16))
+        if config.core_soft_reset or config.sample_soft_reset:
+            offset = (case.load_ps(int(words[1])) - gen_cases.SAMPLE_PHASE_PS) % case.sample_ps
+            assert 0 < offset < case.sample_ps // 2
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]

@@ -71,6 +71,7 @@ module baq_chip_tb;
   real   input_delay_ns   = 3.0;
 
   int    end_cycle = -1;
+  int    expected_cuts = -1;
   bit    figure_lane_msps = 1'b0;
 
   // stimulus
@@ -366,6 +367,13 @@ module baq_chip_tb;
           return;
         end
         end_cycle = tokens[1].atoi();
+
+      end else if (tokens[0] == "cuts") begin
+        if (tokens.size() != 2 || !is_decimal(tokens[1]) || expected_cuts >= 0) begin
+          fail({"unparsed cuts line at ", where});
+          return;
+        end
+        expected_cuts = tokens[1].atoi();
 
       end else if (tokens[0] == "figure") begin
         if (tokens.size() != 2 || tokens[1] != "lane_msps") begin
@@ -691,6 +699,25 @@ module baq_chip_tb;
     if (parsed && sample_cycle >= 0 && rst_n !== 1'b1)
       fail($sformatf("out_valid rose while rst_n is low at sample cycle %0d", sample_cycle));
 
+  // output pads change only in the time step of a clk_sample rising edge, also where a reset cuts a record
+  // outputs settle from their start values before the power-up reset, so the check begins with it
+  realtime     sample_edge_ns = -1.0;
+  bit          reset_seen = 1'b0;
+  logic        last_valid;
+  logic [15:0] last_data;
+
+  always @(negedge rst_n) reset_seen = 1'b1;
+
+  always @(posedge clk_sample) sample_edge_ns = $realtime;
+
+  always @(out_valid or out_data) begin
+    if (reset_seen && rst_n === 1'b1 && $realtime != sample_edge_ns)
+      fail($sformatf("out_valid %b to %b, out_data %h to %h at %0.3f ns, %0.3f ns after the clk_sample edge of cycle %0d",
+                     last_valid, out_valid, last_data, out_data, $realtime, $realtime - sample_edge_ns, sample_cycle));
+    last_valid = out_valid;
+    last_data = out_data;
+  end
+
   // record comparison
   function automatic bit same_record(int start, int size, int received);
     if (size != received_size[received]) return 1'b0;
@@ -884,6 +911,8 @@ module baq_chip_tb;
                lane_expected[lane].size(), lane_ok[lane] ? "all matched" : "mismatch");
     end
     $display("%0d records cut by resets, %0d ring accesses", cut_records, ring_at.size());
+    if (expected_cuts >= 0 && cut_records != expected_cuts)
+      fail($sformatf("%0d records cut by resets, the case expects %0d", cut_records, expected_cuts));
 
     if (figure_lane_msps) $display("FIGURE lane_msps %0.3f", lane_rate(matched[LANE_H]));
 
