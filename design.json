@@ -75,7 +75,8 @@
       "+test=edges",
       "+test=long_line",
       "+test=clip",
-      "+test=cut"
+      "+test=cut",
+      "+test=clip_resets"
     ]
   },
   "spec": "doc/interface.rst",

@@ -285,12 +285,13 @@ class Case:
                 return 0
         return None
 
-    def soft_reset(self, name, set_at, clear_at, status=None):
-        """Sets and later clears one soft reset bit. Returns the cycle windows in which the
-        reset starts and ends."""
-        start = self.ring(set_at, self.shadow.with_changes(**{name: True}), status)
+    def soft_reset(self, name, set_at, clear_at, status=None, config=None):
+        """Sets and later clears one soft reset bit, in config or else the shadow's contents.
+        Returns the cycle windows in which the reset starts and ends."""
+        config = self.shadow if config is None else config
+        start = self.ring(set_at, config.with_changes(**{name: True}), status)
         self.cut_records(start[0])
-        end = self.ring(clear_at, self.shadow.with_changes(**{name: False}), status)
+        end = self.ring(clear_at, config.with_changes(**{name: False}), status)
         settle = 4 + 4 * self.core_ps / self.sample_ps + 1
         return (start[0], start[1] + settle), (end[0], end[1] + settle)
 
@@ -319,7 +320,7 @@ class Case:
     # lines
 
     def line(self, lane, at, samples, segment=None, overload=False, cut=None, uncertain=False,
-             ignored=False, close=False, refused=()):
+             ignored=False, close=False, refused=(), taken_before=None):
         """Drives one line and records what the model expects of it.
 
         cut: cycle by which a reset of the stream logic has surely started; blocks that end
@@ -330,6 +331,8 @@ class Case:
         close: the first block follows the previous one closer than the sustained limit, where
         the admission of every block is known.
         refused: blocks that the input buffer surely refuses.
+        taken_before: with cut, the first cycle whose sample a reset may miss, where the load
+        edge is known: every sample taken by an earlier clk_sample edge sets its clip bit.
         """
         samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
         count = len(samples)
@@ -342,9 +345,10 @@ class Case:
         if ignored:
             assert at < self.sweep_early, (self.name, lane, at)
             return []
+        taken_before = cut if taken_before is None else taken_before
         for position in model.clip_positions(samples):
             cycle = at + int(position)
-            self.clips[lane].append((cycle, not uncertain and (cut is None or cycle < cut)))
+            self.clips[lane].append((cycle, not uncertain and (cut is None or cycle < taken_before)))
 
         starts = [at + model.BLOCK * b for b in range(blocks_of(count))]
         if not (overload or uncertain):
@@ -1149,6 +1153,59 @@ def build_cut():
     return case
 
 
+# clip_resets
+#   a full-scale sample in each lane, taken by the last clk_sample edge before the clk_ring edge that
+#   loads core_soft_reset, then sample_soft_reset, sets the lane's clip bit
+#   the bits are read after a load with both soft reset bits at 0, then cleared and read as 0 before
+#   the next window, with at least 3 us without input from the clear to the sample
+#   a block of each lane after the last reset gives its record
+#   the ring clock of 40.1 ns drifts against clk_sample, so the load edge falls 9 ns after that edge
+#   in the first two windows and 2.5 ns after it, while clk_sample is high, in the other two
+
+CLIP_LOAD_OFFSETS_PS = ((9000, 9099), (2500, 2599))
+
+
+def build_clip_resets():
+    case = Case("clip_resets", (8330, 10000, 40100), 1212,
+                ["full-scale samples taken one clk_sample edge before a soft reset load"])
+    spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
+    config = first_config(case, Config(avg_shift=0))
+    at = case.ring_free
+    kinds = iter(CLIP_CODES)
+    for low, high in CLIP_LOAD_OFFSETS_PS:
+        for name in ("core_soft_reset", "sample_soft_reset"):
+            cleared = case.ring(at, config.with_changes(status_clear=True), QUIET)
+            case.ring(case.ring_free, config, QUIET)
+
+            # the access whose load edge falls inside the offset window
+            set_at = case.ring_free
+            while not (case.load_cycle(set_at) is not None
+                       and low <= (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps <= high):
+                set_at += 1
+            edge = case.load_cycle(set_at)
+            assert case.ns(edge - cleared[1]) >= 3000, (case.name, edge)
+
+            started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET, config)
+            for lane in "hv":
+                component, code = next(kinds)
+                sample = np.zeros((1, 2), dtype=np.int64)
+                sample[0, component] = code
+                assert case.line(lane, edge, sample, cut=started[0], taken_before=edge + 1) == []
+            case.stream_reset(ended[1])
+            at = case.ring_free
+        kinds = iter(CLIP_CODES)
+
+    # a block of each lane after the last reset
+    seg = case.segment("exact")
+    for lane in "hv":
+        samples = echo(case.rng, model.BLOCK, 20.0)
+        assert len(model.clip_positions(samples)) == 0
+        case.line(lane, case.accept_from + 100, samples, seg)
+    case.ring(max(at, case.busy_until + case.cycles(SETTLE_NS)), config, QUIET)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": build_workload,
     "virus": build_virus,
@@ -1161,6 +1218,7 @@ CASES = {
     "long_line": build_long_line,
     "clip": build_clip,
     "cut": build_cut,
+    "clip_resets": build_clip_resets,
 }
 
 

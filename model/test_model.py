@@ -514,6 +514,28 @@ def test_cut_loads():
             assert 0 < offset < case.sample_ps // 2
 
 
+def test_clip_resets_reads():
+    case = built_cases()["clip_resets"]
+    lines = case.render().splitlines()
+    clip = model.status_mask(["h_clip", "v_clip"])
+    reads = ring_lines("clip_resets")
+    resets = {"core_soft_reset": 0, "sample_soft_reset": 0}
+    for number, words in enumerate(reads):
+        config = model.Config.from_bits(int(words[2], 16))
+        name = "core_soft_reset" if config.core_soft_reset else "sample_soft_reset" if config.sample_soft_reset else None
+        if name is None:
+            continue
+        resets[name] += 1
+        edge = case.load_cycle(int(words[1]))
+        assert f"line h {edge} 1" in lines and f"line v {edge} 1" in lines
+
+        # 0 before the set, both bits after the load that clears it
+        before, after = reads[number], reads[number + 2]
+        assert int(before[4], 16) & clip == clip and int(before[3], 16) & clip == 0
+        assert int(after[4], 16) & clip == clip and int(after[3], 16) & clip == clip
+    assert resets == {"core_soft_reset": 2, "sample_soft_reset": 2}
+
+
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
 
 if __name__ == "__main__":
