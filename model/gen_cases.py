@@ -1154,46 +1154,49 @@ def build_cut():
 
 
 # clip_resets
-#   a full-scale sample in each lane, taken by the last clk_sample edge before the clk_ring edge that
-#   loads core_soft_reset, then sample_soft_reset, sets the lane's clip bit
+#   a full-scale sample in each lane, taken by one of the last three clk_sample edges before the
+#   clk_ring edge that loads core_soft_reset or sample_soft_reset, sets the lane's clip bit
 #   the bits are read after a load with both soft reset bits at 0, then cleared and read as 0 before
 #   the next window, with at least 3 us without input from the clear to the sample
 #   a block of each lane after the last reset gives its record
-#   the ring clock of 40.1 ns drifts against clk_sample, so the load edge falls 9 ns after that edge
-#   in the first two windows and 2.5 ns after it, while clk_sample is high, in the other two
+#   the ring clock of 40.1 ns drifts against clk_sample, so the load edge falls 9 ns after the last
+#   edge in the first six windows and 2.5 ns after it, while clk_sample is high, in the other six
 
 CLIP_LOAD_OFFSETS_PS = ((9000, 9099), (2500, 2599))
+
+# a sample taken up to three edges before the load is still in the pad, capture or pulse register
+CLIP_LEADS = (0, 1, 2)
 
 
 def build_clip_resets():
     case = Case("clip_resets", (8330, 10000, 40100), 1212,
-                ["full-scale samples taken one clk_sample edge before a soft reset load"])
+                ["full-scale samples taken just before a soft reset load"])
     spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
     config = first_config(case, Config(avg_shift=0))
     at = case.ring_free
-    kinds = iter(CLIP_CODES)
-    for low, high in CLIP_LOAD_OFFSETS_PS:
-        for name in ("core_soft_reset", "sample_soft_reset"):
-            cleared = case.ring(at, config.with_changes(status_clear=True), QUIET)
-            case.ring(case.ring_free, config, QUIET)
+    windows = [(offsets, name, lead) for offsets in CLIP_LOAD_OFFSETS_PS
+               for name in ("core_soft_reset", "sample_soft_reset") for lead in CLIP_LEADS]
+    for number, ((low, high), name, lead) in enumerate(windows):
+        cleared = case.ring(at, config.with_changes(status_clear=True), QUIET)
+        case.ring(case.ring_free, config, QUIET)
 
-            # the access whose load edge falls inside the offset window
-            set_at = case.ring_free
-            while not (case.load_cycle(set_at) is not None
-                       and low <= (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps <= high):
-                set_at += 1
-            edge = case.load_cycle(set_at)
-            assert case.ns(edge - cleared[1]) >= 3000, (case.name, edge)
+        # the access whose load edge falls inside the offset window
+        set_at = case.ring_free
+        while not (case.load_cycle(set_at) is not None
+                   and low <= (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps <= high):
+            set_at += 1
+        edge = case.load_cycle(set_at)
+        assert case.ns(edge - lead - cleared[1]) >= 3000, (case.name, edge)
 
-            started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET, config)
-            for lane in "hv":
-                component, code = next(kinds)
-                sample = np.zeros((1, 2), dtype=np.int64)
-                sample[0, component] = code
-                assert case.line(lane, edge, sample, cut=started[0], taken_before=edge + 1) == []
-            case.stream_reset(ended[1])
-            at = case.ring_free
-        kinds = iter(CLIP_CODES)
+        # each lane meets all four full-scale codes over the windows
+        started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET, config)
+        for shift, lane in enumerate("hv"):
+            component, code = CLIP_CODES[(number + shift) % len(CLIP_CODES)]
+            sample = np.zeros((1, 2), dtype=np.int64)
+            sample[0, component] = code
+            assert case.line(lane, edge - lead, sample, cut=started[0], taken_before=edge + 1) == []
+        case.stream_reset(ended[1])
+        at = case.ring_free
 
     # a block of each lane after the last reset
     seg = case.segment("exact")

@@ -519,21 +519,22 @@ def test_clip_resets_reads():
     lines = case.render().splitlines()
     clip = model.status_mask(["h_clip", "v_clip"])
     reads = ring_lines("clip_resets")
-    resets = {"core_soft_reset": 0, "sample_soft_reset": 0}
+    leads = {"core_soft_reset": set(), "sample_soft_reset": set()}
     for number, words in enumerate(reads):
         config = model.Config.from_bits(int(words[2], 16))
         name = "core_soft_reset" if config.core_soft_reset else "sample_soft_reset" if config.sample_soft_reset else None
         if name is None:
             continue
-        resets[name] += 1
         edge = case.load_cycle(int(words[1]))
-        assert f"line h {edge} 1" in lines and f"line v {edge} 1" in lines
+        lead = [lead for lead in range(4) if f"line h {edge - lead} 1" in lines and f"line v {edge - lead} 1" in lines]
+        assert len(lead) == 1
+        leads[name].add(lead[0])
 
         # 0 before the set, both bits after the load that clears it
         before, after = reads[number], reads[number + 2]
         assert int(before[4], 16) & clip == clip and int(before[3], 16) & clip == 0
         assert int(after[4], 16) & clip == clip and int(after[3], 16) & clip == clip
-    assert resets == {"core_soft_reset": 2, "sample_soft_reset": 2}
+    assert leads == {"core_soft_reset": {0, 1, 2}, "sample_soft_reset": {0, 1, 2}}
 
 
 TESTS = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
