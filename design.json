@@ -74,7 +74,9 @@
       "+test=resets",
       "+test=edges",
       "+test=long_line",
-      "+test=clip"
+      "+test=clip",
+      "+test=cut",
+      "+test=clip_resets"
     ]
   },
   "spec": "doc/interface.rst",

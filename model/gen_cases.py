@@ -125,6 +125,7 @@ class Case:
         self.segments = {}
         self.records = []
         self.figure = None
+        self.cuts = None
         self.tracks = {lane: Track(number) for lane, number in LANES.items()}
         self.taken = {"h": None, "v": None}
         self.lane_free = {"h": 0, "v": 0}
@@ -247,15 +248,26 @@ class Case:
         self.busy_until = max(self.busy_until, int(math.ceil(late)) + 1)
         return early, late
 
+    def load_ps(self, at):
+        """The time in ps of the rising clk_ring edge that loads an access the bench starts at the
+        clk_sample edge of cycle at, from the bench's clock phases."""
+        start = SAMPLE_PHASE_PS + at * self.sample_ps
+        falling = RING_PHASE_PS + self.ring_ps // 2
+        first = falling + self.ring_ps * ((start - falling) // self.ring_ps + 1)
+        return first + RING_BITS * self.ring_ps + self.ring_ps // 2
+
+    def load_cycle(self, at):
+        """The cycle of the last clk_sample edge before the load of an access from cycle at, or
+        None where the bench's start one cycle late would move the load or an edge meets it."""
+        load = self.load_ps(at)
+        if load != self.load_ps(at + 1) or (load - SAMPLE_PHASE_PS) % self.sample_ps == 0:
+            return None
+        return (load - SAMPLE_PHASE_PS) // self.sample_ps
+
     def clear_cycle(self, at):
         """The cycle of the clk_sample edge at which a status clear shifted in from cycle at
         reaches the sample domain's sticky bits, from the bench's clock phases."""
-        sample_ps, ring_ps = self.sample_ps, self.ring_ps
-        start = SAMPLE_PHASE_PS + at * sample_ps
-        falling = RING_PHASE_PS + ring_ps // 2
-        first = falling + ring_ps * ((start - falling) // ring_ps + 1)
-        load = first + RING_BITS * ring_ps + ring_ps // 2
-        synchronized = (load - SAMPLE_PHASE_PS) // sample_ps + 1
+        synchronized = (self.load_ps(at) - SAMPLE_PHASE_PS) // self.sample_ps + 1
         return synchronized + 2
 
     def clip_state(self, lane, first, last):
@@ -273,12 +285,13 @@ class Case:
                 return 0
         return None
 
-    def soft_reset(self, name, set_at, clear_at, status=None):
-        """Sets and later clears one soft reset bit. Returns the cycle windows in which the
-        reset starts and ends."""
-        start = self.ring(set_at, self.shadow.with_changes(**{name: True}), status)
+    def soft_reset(self, name, set_at, clear_at, status=None, config=None):
+        """Sets and later clears one soft reset bit, in config or else the shadow's contents.
+        Returns the cycle windows in which the reset starts and ends."""
+        config = self.shadow if config is None else config
+        start = self.ring(set_at, config.with_changes(**{name: True}), status)
         self.cut_records(start[0])
-        end = self.ring(clear_at, self.shadow.with_changes(**{name: False}), status)
+        end = self.ring(clear_at, config.with_changes(**{name: False}), status)
         settle = 4 + 4 * self.core_ps / self.sample_ps + 1
         return (start[0], start[1] + settle), (end[0], end[1] + settle)
 
@@ -307,7 +320,7 @@ class Case:
     # lines
 
     def line(self, lane, at, samples, segment=None, overload=False, cut=None, uncertain=False,
-             ignored=False, close=False, refused=()):
+             ignored=False, close=False, refused=(), taken_before=None):
         """Drives one line and records what the model expects of it.
 
         cut: cycle by which a reset of the stream logic has surely started; blocks that end
@@ -318,6 +331,8 @@ class Case:
         close: the first block follows the previous one closer than the sustained limit, where
         the admission of every block is known.
         refused: blocks that the input buffer surely refuses.
+        taken_before: with cut, the first cycle whose sample a reset may miss, where the load
+        edge is known: every sample taken by an earlier clk_sample edge sets its clip bit.
         """
         samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
         count = len(samples)
@@ -330,9 +345,10 @@ class Case:
         if ignored:
             assert at < self.sweep_early, (self.name, lane, at)
             return []
+        taken_before = cut if taken_before is None else taken_before
         for position in model.clip_positions(samples):
             cycle = at + int(position)
-            self.clips[lane].append((cycle, not uncertain and (cut is None or cycle < cut)))
+            self.clips[lane].append((cycle, not uncertain and (cut is None or cycle < taken_before)))
 
         starts = [at + model.BLOCK * b for b in range(blocks_of(count))]
         if not (overload or uncertain):
@@ -409,7 +425,9 @@ class Case:
     def end(self, at=None):
         at = max(self.busy_until, self.ring_free) + 10 if at is None else at
         assert at >= self.busy_until
-        self.add(at, ([f"figure {self.figure}"] if self.figure else []) + [f"end {at}"])
+        closing = [f"figure {self.figure}"] if self.figure else []
+        closing += [f"cuts {self.cuts}"] if self.cuts is not None else []
+        self.add(at, closing + [f"end {at}"])
 
     # output
 
@@ -1082,6 +1100,115 @@ def build_clip():
     return case
 
 
+# cut
+#   scalar records of 26 words in both lanes, so that the output is busy for 104 of every 128 cycles
+#   core_soft_reset, then sample_soft_reset, loaded while a record is on the output, by a clk_ring
+#   edge that falls while clk_sample is high, between its edges
+#   out_valid and out_data change only at clk_sample edges, and each reset cuts exactly one record
+#   whole records again after each reset
+
+# The records of a block start to leave about 258 clk_sample cycles after its last sample (clk_core
+# at 8.33 ns), and the two lanes' records of a block take 104 cycles together. This latency is the
+# chip's, not the interface's, so the case states the number of cut records to show that each load
+# met a record on the output.
+OUTPUT_LATENCY = 258
+PAIR_CYCLES = 104
+
+
+def build_cut():
+    case = Case("cut", (8330, 10000, 40000), 1111,
+                ["soft resets loaded in mid-record, with clk_sample high at the load"])
+    rng = case.rng
+    spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
+    # avg_shift 0, so that no gain word depends on where a reset cut the processing
+    first_config(case, Config(avg_shift=0, h_scalar=True, v_scalar=True))
+    count = 10 * model.BLOCK
+    at = 1000
+    for name in ("core_soft_reset", "sample_soft_reset"):
+        # load early in block 3's records, about 8 us into the line, so that the reset starts in
+        # the first of them however many cycles it takes
+        aim = at + 4 * model.BLOCK + OUTPUT_LATENCY + PAIR_CYCLES // 5
+        starts = [start for start in range(case.ring_free, aim) if case.load_cycle(start) is not None]
+        set_at = min(starts, key=lambda start: abs(case.load_cycle(start) - aim))
+        assert abs(case.load_cycle(set_at) - aim) <= 4, (case.name, set_at)
+        high = (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps
+        assert 0 < high < case.sample_ps // 2, (case.name, high)
+
+        started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET)
+        prefix = case.segment("prefix")
+        for lane in "hv":
+            case.line(lane, at, echo(rng, count, 20.0), prefix, cut=started[0])
+        case.stream_reset(ended[1])
+
+        # whole records after the reset
+        exact = case.segment("exact")
+        resume = case.accept_from + 100
+        for lane in "hv":
+            case.line(lane, resume, echo(rng, 3 * model.BLOCK, 20.0), exact)
+        at = resume + 3 * model.BLOCK + case.cycles(SETTLE_NS)
+
+    case.cuts = 2
+    status_check(case, max(at, case.ring_free), case.shadow)
+    case.end()
+    return case
+
+
+# clip_resets
+#   a full-scale sample in each lane, taken by one of the last three clk_sample edges before the
+#   clk_ring edge that loads core_soft_reset or sample_soft_reset, sets the lane's clip bit
+#   the bits are read after a load with both soft reset bits at 0, then cleared and read as 0 before
+#   the next window, with at least 3 us without input from the clear to the sample
+#   a block of each lane after the last reset gives its record
+#   the ring clock of 40.1 ns drifts against clk_sample, so the load edge falls 9 ns after the last
+#   edge in the first six windows and 2.5 ns after it, while clk_sample is high, in the other six
+
+CLIP_LOAD_OFFSETS_PS = ((9000, 9099), (2500, 2599))
+
+# a sample taken up to three edges before the load is still in the pad, capture or pulse register
+CLIP_LEADS = (0, 1, 2)
+
+
+def build_clip_resets():
+    case = Case("clip_resets", (8330, 10000, 40100), 1212,
+                ["full-scale samples taken just before a soft reset load"])
+    spacing = int(math.ceil(case.ring_cycles(RING_SPACING)))
+    config = first_config(case, Config(avg_shift=0))
+    at = case.ring_free
+    windows = [(offsets, name, lead) for offsets in CLIP_LOAD_OFFSETS_PS
+               for name in ("core_soft_reset", "sample_soft_reset") for lead in CLIP_LEADS]
+    for number, ((low, high), name, lead) in enumerate(windows):
+        cleared = case.ring(at, config.with_changes(status_clear=True), QUIET)
+        case.ring(case.ring_free, config, QUIET)
+
+        # the access whose load edge falls inside the offset window
+        set_at = case.ring_free
+        while not (case.load_cycle(set_at) is not None
+                   and low <= (case.load_ps(set_at) - SAMPLE_PHASE_PS) % case.sample_ps <= high):
+            set_at += 1
+        edge = case.load_cycle(set_at)
+        assert case.ns(edge - lead - cleared[1]) >= 3000, (case.name, edge)
+
+        # each lane meets all four full-scale codes over the windows
+        started, ended = case.soft_reset(name, set_at, set_at + spacing, QUIET, config)
+        for shift, lane in enumerate("hv"):
+            component, code = CLIP_CODES[(number + shift) % len(CLIP_CODES)]
+            sample = np.zeros((1, 2), dtype=np.int64)
+            sample[0, component] = code
+            assert case.line(lane, edge - lead, sample, cut=started[0], taken_before=edge + 1) == []
+        case.stream_reset(ended[1])
+        at = case.ring_free
+
+    # a block of each lane after the last reset
+    seg = case.segment("exact")
+    for lane in "hv":
+        samples = echo(case.rng, model.BLOCK, 20.0)
+        assert len(model.clip_positions(samples)) == 0
+        case.line(lane, case.accept_from + 100, samples, seg)
+    case.ring(max(at, case.busy_until + case.cycles(SETTLE_NS)), config, QUIET)
+    case.end()
+    return case
+
+
 CASES = {
     "workload": build_workload,
     "virus": build_virus,
@@ -1093,6 +1220,8 @@ CASES = {
     "edges": build_edges,
     "long_line": build_long_line,
     "clip": build_clip,
+    "cut": build_cut,
+    "clip_resets": build_clip_resets,
 }
 
 
