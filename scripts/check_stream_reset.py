@@ -18,7 +18,7 @@ def fail(message):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--work", default="build/checks/stream_reset")
-parser.add_argument("--commit", help="take rtl/ and the design's file list from this commit instead")
+parser.add_argument("--patch", help="patch applied to a copy of rtl/ and design.json before the run")
 parser.add_argument("--jobs", type=int, default=4)
 args = parser.parse_args()
 
@@ -27,16 +27,17 @@ if work.exists():
     shutil.rmtree(work)
 work.mkdir(parents=True)
 
-# the design as checked out, or an older commit's
+# the design as checked out, or a patched copy
 tree = ROOT
-if args.commit:
+if args.patch:
     tree = work / "tree"
     tree.mkdir()
-    archive = subprocess.run(["git", "-C", str(ROOT), "archive", args.commit, "rtl", "design.json"],
-                             capture_output=True)
-    if archive.returncode != 0:
-        fail(f"cannot read commit {args.commit}: {archive.stderr.decode().strip()}")
-    subprocess.run(["tar", "-x", "-C", str(tree)], input=archive.stdout, check=True)
+    shutil.copytree(ROOT / "rtl", tree / "rtl")
+    shutil.copy(ROOT / "design.json", tree / "design.json")
+    result = subprocess.run(["patch", "-p1", "-d", str(tree), "-i", str(ROOT / args.patch)],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"the patch does not apply: {result.stdout.strip()} {result.stderr.strip()}")
 
 design = json.loads((tree / "design.json").read_text())
 sources = [tree / name for name in design["files"]]

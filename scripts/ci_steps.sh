@@ -31,6 +31,8 @@ step scan make scan-check
 step scan-bad make scan-check-bad
 step fourstate make fourstate
 step fourstate-bad make fourstate-bad
+step stream-reset make -f tb/tb.mk stream-reset
+step stream-reset-bad make -f tb/tb.mk stream-reset-bad
 
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -2,20 +2,17 @@ TB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TB_PYTHON ?= $(or $(PYTHON),python3)
 TB_WORK = $(TB_ROOT)/build/checks
 
-# the RTL whose soft reset bits cleared the stream resets asynchronously
-STREAM_RESET_BAD_COMMIT = c10833d
-
 .PHONY: stream-reset stream-reset-bad
 
 # stream resets change only at rising edges of their own domain's clock
 stream-reset:
 	cd $(TB_ROOT) && $(TB_PYTHON) scripts/check_stream_reset.py
 
-# the old RTL must fail, and for the reason given
+# stream resets cleared straight by the soft reset bits must fail, and for the reason given
 stream-reset-bad:
 	@mkdir -p $(TB_WORK)
 	@if cd $(TB_ROOT) && $(TB_PYTHON) scripts/check_stream_reset.py --work build/checks/stream_reset_bad \
-	  --commit $(STREAM_RESET_BAD_COMMIT) > $(TB_WORK)/$@.out 2>&1; then \
+	  --patch tests/cases/stream_reset_bad.patch > $(TB_WORK)/$@.out 2>&1; then \
 	  cat $(TB_WORK)/$@.out; echo "$@: the check passed a bad input"; exit 1; fi
 	@cat $(TB_WORK)/$@.out
 	@grep -Eq '^FAIL stream-reset: [1-9][0-9]* changes off' $(TB_WORK)/$@.out \
