@@ -481,3 +481,72 @@ database of run r26; figures in their records):
   ``nets_rerouted`` to it at both ends: 168 in run r28, where the full
   sign-off's goals passed 11 of 11 (run r27's database, 173, passed its
   own goal in a full sign-off beside it).
+
+Findings on release 1.3's resets
+--------------------------------
+
+Four faults were found in release 1.3's RTL and sign-off set-up after it
+was laid out. They were taken into the RTL, the constraints and the
+sign-off configuration of release 2.0, which is a new layout of the RTL
+with the clipping status bits in it. The first ECO's patch and scripts
+(releases 1.2 and 1.3) stay in ``eco/`` and run at commit 3fbae03.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A ring load that sets ``core_soft_reset`` or ``sample_soft_reset``
+       while a record is on the output clears ``out_valid`` and
+       ``out_data`` about 1 ns after the ``clk_ring`` edge, between
+       ``clk_sample`` edges, because the soft reset bits and each domain's
+       reset reach the stream reset synchronizers as asynchronous clears.
+       About half of such cuts fall inside the recorder's setup and hold
+       window.
+     - critical
+     - The soft reset bits and each domain's reset as the other domain sees
+       it pass through two-flop data synchronizers, and ``stream_reset``
+       flops register the domain and stream resets on the domain's own
+       clock, so only ``rst_n`` asserts a reset asynchronously. The output
+       port clears its pins on a ``clk_sample`` edge, with the stream reset
+       as data.
+     - the pad timing check of every bench run, ``+test=cut``, and ``make
+       -f tb/tb.mk stream-reset``
+   * - S2
+     - The same asynchronous assertion can clear range gain's ``WRITE``
+       state inside the gain memory's setup window for ``A_WEN`` and
+       ``A_MEN``, and the drop, clip and long-line pulses inside the setup
+       window of the counters and sticky bits that soft resets must keep.
+     - major
+     - As S1, so each clear is a path timed inside its own domain. The
+       status pulses are cleared by the chip reset alone.
+     - ``make -f tb/tb.mk stream-reset`` and signoff's slack item on the
+       routed database
+   * - S3
+     - A full-scale sample taken one or two ``clk_sample`` cycles before
+       the load that sets a soft reset bit sets no clip bit, and a drop
+       judged in those cycles is not counted, because the reset clears the
+       sample registers and the pulses.
+     - major
+     - The stream reset starts three own-clock edges after the load, and
+       the pulses are cleared by the chip reset alone, so every sample
+       taken before the load reaches its status bits.
+     - ``+test=clip_resets`` (one, two and three edges before the load, for
+       each soft reset bit)
+   * - S4
+     - The synchroniser crossing entry also matched the binary counters
+       beside the Gray registers, the metadata queue's reason said that
+       entries are written a cycle before the Gray count moves, the pad
+       load reason named only the 30 mA pads' tables, and the constraints
+       called the 40 ns ring bounds the tighter period.
+     - minor
+     - The entries list only the registers that cross (a Gray counter's top
+       bit where synthesis shares it with the binary count's), the soft
+       reset bits and domain resets are a synchroniser entry of their own,
+       and each reason gives what holds.
+     - signoff's crossings and exceptions items
