@@ -1,13 +1,15 @@
 Verification
 ============
 
-The chip is verified at its pads by one self-checking testbench,
+The chip is checked at its pads by a self-checking testbench,
 ``baq_chip_tb`` in ``tb/baq_chip_tb.sv``. Each run reads one case file
 written by ``model/gen_cases.py`` from the reference model, drives the
 stimulus it lists and compares every record that leaves the chip with the
 records the model expects. The bench has no model of its own. It checks the
 stream against the case file and a few pad rules that hold for any
-stimulus.
+stimulus. A second, small bench in ``tb/stream_reset_tb.sv`` watches the
+two stream resets inside the chip, which the pad bench may not reach (see
+`Stream reset bench`_).
 
 Running the bench
 -----------------
@@ -79,7 +81,8 @@ record length of 2 + W_I + W_Q words. A record that is complete is filed
 under the lane of header bit 27. A record during which ``out_valid`` falls
 is cut. It is discarded if a chip reset or a ring load with either soft
 reset bit set came at most 1000 ``clk_sample`` cycles earlier, and fails the
-run otherwise.
+run otherwise. The bench counts the cut records and prints the count at the
+end of the run.
 
 Checks
 ------
@@ -113,6 +116,13 @@ Checks
    * - output in soft reset
      - ``out_valid`` is 0 from 16 ``clk_sample`` cycles after a load that
        sets a soft reset bit until the next load
+   * - output timing
+     - while ``rst_n`` is high, ``out_valid`` and ``out_data`` change only
+       in the time step of a rising edge of ``clk_sample``, from the first
+       fall of ``rst_n`` on
+   * - cut records
+     - the count of records cut by resets equals the case's ``cuts`` line,
+       where the case has one
    * - sync
      - every record header carries 4'b1010
    * - ``clk_out``
@@ -122,7 +132,11 @@ Checks
 
 The ``ring_alert`` window is needed because status reaches the holding
 registers up to 2 us after its event, while the read-back shows the holding
-registers as the previous load captured them.
+registers as the previous load captured them. Changes of ``out_valid`` and
+``out_data`` while ``rst_n`` is low are not judged, since the chip reset
+clears them asynchronously. The output timing check is made in every run,
+so a stream reset that clears the output port between ``clk_sample`` edges
+fails any run in which a reset cuts a record.
 
 At the case's end the bench stops driving and waits until ``out_valid`` has
 been 0 for 4000 ``clk_sample`` cycles and the last ring access is done. It
@@ -175,6 +189,8 @@ A case file is plain text with one directive per line. Lines starting with
      - the end of the stimulus
    * - ``figure lane_msps``
      - print the figure below
+   * - ``cuts N``
+     - exactly N records are cut by resets in the run, given at most once
 
 The bench fails a run whose case file is missing, has a line it cannot
 parse, lists a record whose length or lane disagrees with its header, or
@@ -188,6 +204,8 @@ length and line number.
 
 Runs
 ----
+
+``design.json`` lists 12 runs, the most that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -247,6 +265,34 @@ Runs
        then a V line of 513 blocks (the V sticky bit, read back apart from
        the H one)
      -
+   * - ``clip``
+     - a full-scale I or Q code (-128 or +127) at each of the 128 block
+       positions in both lanes, codes one bit from full scale that set
+       nothing, each lane's clip bit (ring bits 134 and 135) set alone, a
+       clip in a dropped block and a drop without one, a clip in the cycle
+       in which a status clear arrives and one a cycle earlier, the bits
+       kept through both soft resets and cleared by a chip reset, a line
+       that clips but starts before the gain memory sweep is done and sets
+       nothing, and ``ring_alert`` low while only clip bits are set and high
+       after a forced drop
+     - E1
+   * - ``cut``
+     - ``core_soft_reset``, then ``sample_soft_reset``, loaded about 8 us
+       into a 1,280-sample line of scalar records in both lanes, early in a
+       record on the output and by a ``clk_ring`` edge 2.8 ns after a
+       ``clk_sample`` edge (``clk_sample`` high), two cut records
+       (``cuts 2``) and whole records again after each reset
+     -
+   * - ``clip_resets``
+     - twelve windows, each a status clear read back as 0, at least 3 us
+       without input, then a one-sample line in each lane with a full-scale
+       I or Q taken one, two or three ``clk_sample`` edges before the
+       ``clk_ring`` edge that loads ``core_soft_reset`` or
+       ``sample_soft_reset``, with the load 9 ns or 2.5 ns after the last
+       ``clk_sample`` edge (``clk_ring`` at 40.1 ns), after which the load
+       that clears the reset must capture the lane's clip bit at 1, then a
+       block of each lane after the last reset
+     -
 
 The admission bound of the input buffer is reached without depending on
 clock phases. A 128-sample line followed after one idle cycle by a short
@@ -255,6 +301,23 @@ and the block must be admitted. A 129-sample line in the same pattern
 leaves 129 words in use, so the short line's block must be refused and
 the lane's drop counter must read 1. Both hold because the core cannot
 start the waiting block within the three sample cycles between them.
+
+The ``cut`` case places its loads from an output latency measured on the
+RTL. The records of a block start to leave about 258 ``clk_sample`` cycles
+after its last sample (``clk_core`` at 8.33 ns), and the two lanes' records
+of a block take 104 cycles together. The case aims each load a fifth of
+the way into the records of the line's fourth block. Should the latency
+change, a load may meet no record, and the ``cuts 2`` line then fails the
+run instead of letting it pass without a cut.
+
+On the RTL of commit c10833d, in which the soft reset bits asserted the
+stream resets asynchronously, ``cut`` fails with "out_valid 1 to 0, out_data
+d4d9 to 0000 at 17885.700 ns, 2.800 ns after the clk_sample edge of cycle
+1788", and ``resets`` fails in the same way. ``clip_resets`` fails there at
+the ring read-back, which lost both clip bits. With its ``cuts`` line set
+to 3, ``cut`` was seen to fail on the RTL of commit f3e335e, which later
+commits have not changed, with "2 records cut by resets, the case expects
+3".
 
 Limits of the bench
 -------------------
@@ -266,6 +329,49 @@ record takes to leave. Status and configuration are seen only through the
 ring read-back that the case asks for. The ``ring_alert`` check accepts
 the expected level anywhere in its window, so an alert that follows the
 sticky bits late by less than 50 ``clk_ring`` cycles is not caught.
+
+The output timing check compares simulation time steps only. A change of
+``out_valid`` or ``out_data`` that falls in the same time step as a
+``clk_sample`` edge passes, whatever caused it, and delays inside the chip
+are not modelled. The output window on the layout is judged by the
+``output-window`` check in the project checks manual.
+
+Stream reset bench
+------------------
+
+``core_stream_rst_n`` and ``sample_stream_rst_n`` reset the stream logic of
+the core and sample domains. Apart from ``rst_n``, which asserts every reset
+asynchronously, each may change only at a rising edge of its own domain's
+clock. Sign-off's bench may not look inside the design, so this rule is
+checked by ``stream_reset_tb`` in ``tb/stream_reset_tb.sv``, a bench of its
+own that instantiates ``baq_chip`` as ``dut`` and watches
+``dut.core_stream_rst_n`` and ``dut.sample_stream_rst_n``.
+
+The clocks start at the phases of the main bench, with ``clk_core`` at
+8.33 ns, ``clk_sample`` at 10 ns and ``clk_ring`` at 40.1 ns, so that the
+ring loads meet both domains at different phases. After a chip reset of
+200 ns, a configuration load and 6 us for the gain memory sweep, both lanes
+send lines of 1280 random samples with one idle cycle between them, driven
+3 ns after the ``clk_sample`` edge. Twice over, ``core_soft_reset`` and
+then ``sample_soft_reset`` are each set by one ring load and cleared by the
+next, with 10 us of traffic before each pair of loads. A chip reset of
+200 ns in mid-line follows, and its release is judged like the one at
+power-up.
+
+Every fall and rise of a stream reset while ``rst_n`` is high must come in
+the time step of a rising edge of its own clock. The run also fails when
+either stream reset fell fewer than 4 times or rose fewer than 6 times, when
+no beat left the chip, or when it has not ended after 400 us.
+``scripts/check_stream_reset.py`` builds the bench with Verilator from the
+files that ``design.json`` lists and the kit's cell, pad and SRAM models,
+runs it and prints one ``PASS`` or ``FAIL`` line. ``make -f tb/tb.mk
+stream-reset`` runs it, and the project checks manual gives its bad input
+and last result.
+
+The build waives Verilator's ``ASSIGNIN`` warning, because Verilator takes
+the inout pad pin of the pad cell models for a drive of the chip's input
+ports. The pads only pass the level on, but a real drive of an input port
+would be waived as well.
 
 Squares of large distances
 --------------------------
@@ -287,6 +393,30 @@ between the squares of 38 (c_2) and 43 (c_6), and the other subsets by
 squares from 34 to 45. ``test_edges_square_table_matters`` in
 ``model/test_model.py`` checks that a wrong square of 43 changes both
 records of the block.
+
+Results
+-------
+
+The figures below are from ``signoff run --only
+design,bench,coverage,mutants`` on the RTL and bench of commit 205089c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - design
+     - 14 of 14 items passed
+   * - bench
+     - 17 of 17 items passed, the 12 runs taking 12.3 s of CPU together
+   * - coverage
+     - lines 100% (811 of 811), branches 100% (337 of 337)
+   * - mutants
+     - 29 of 30 caught (96.7%), control draw 18 of 20 caught (90%)
+
+The three survivors are the first three mutants of the next table. The
+gate simulation item was not part of this run, so ``cut`` and
+``clip_resets`` have not been simulated on a gate netlist.
 
 Mutants the bench cannot catch
 ------------------------------
