@@ -3,7 +3,8 @@ Project checks
 
 Signoff judges most of the chip's targets. The targets that it does not
 measure are held by the project's own checks, one make target each in
-``checks.mk``. Every check prints one line that starts with ``PASS`` or
+``checks.mk``, apart from the stream reset check, whose targets are in
+``tb/tb.mk``. Every check prints one line that starts with ``PASS`` or
 ``FAIL`` and gives its figure, and exits non-zero when the target is missed
 or when the check cannot run (a missing database, report or section, or a
 line that does not parse). Each has a ``-bad`` target that feeds it a bad
@@ -47,6 +48,24 @@ Checks
        frozen RTL the sweep is done at 4,487 ns, and the bad copy fails
        with ``out_valid`` at X from 277.9 ns (both run again on the RTL
        of run r18's commit).
+   * - ``stream-reset``
+     - While ``rst_n`` is high, ``core_stream_rst_n`` changes only at
+       rising edges of ``clk_core`` and ``sample_stream_rst_n`` only at
+       rising edges of ``clk_sample``, also under soft reset loads in
+       mid-traffic.
+     - Verilator run of ``tb/stream_reset_tb.sv`` on the RTL that
+       ``design.json`` lists, with the PDK's cell, pad and SRAM models,
+       built by ``scripts/check_stream_reset.py``. A change passes when it
+       falls in the time step of its own clock's edge. The verification
+       manual describes the stimulus and the further reasons to fail.
+     - ``tests/cases/stream_reset_bad.patch`` clears both stream reset
+       flops straight from the soft reset bits, applied to a copy of
+       ``rtl/`` and ``design.json`` under ``build/checks``.
+     - PASS on the RTL of commit 205089c: ``core_stream_rst_n`` 4 falls
+       and 6 rises at ``clk_core`` edges, ``sample_stream_rst_n`` 4 falls
+       and 6 rises at ``clk_sample`` edges, 2832 beats. The bad copy fails
+       with 4 changes off their own clock's rising edge, among them a fall
+       of ``core_stream_rst_n`` 0.865 ns after a ``clk_core`` edge.
    * - ``clock-tree``
      - ``clk_core`` insertion delay at most 3.5 ns from its pad and skew at
        most 0.6 ns, at the slow corner, in ``func`` and in ``shift``.
@@ -139,8 +158,11 @@ Checks
 Running the checks
 ------------------
 
-``make checks`` runs all six checks and ``make checks-bad`` all bad
-inputs. Work files go to ``build/checks``. ``virus-power`` takes about
+``make checks`` runs the six checks of ``checks.mk`` and
+``make checks-bad`` their bad inputs. The stream reset check runs with
+``make -f tb/tb.mk stream-reset`` and its bad input with
+``make -f tb/tb.mk stream-reset-bad``, and CI runs both
+(``scripts/ci_steps.sh``). Work files go to ``build/checks``. ``virus-power`` takes about
 11 minutes, most of it in building the gate-level simulation (about
 6 minutes) and in the two runs (about 2.5 minutes each), and keeps the
 activity while its inputs are unchanged, so ``virus-power-bad`` then takes
