@@ -18,10 +18,9 @@ UTILIZATION_TOLERANCE = 0.01
 # south. Clock and other wide nets are split by the tree and the repair, so only the rest count.
 CROSSING_FANOUT = 32
 CROSSING_DETOUR_UM = 100.0
-# The goal is none. The limit is the count of the closing run (r09), so that it cannot grow while the rest
-# stays open: 53 of its nets are the H i trellis's block level bus, registered in the H gain stage south of
-# the west pair and read north of it.
-CROSSING_LIMIT = 136
+# The goal is none. The limit is the count of the latest release's placement (run r29), so that it cannot grow
+# while the rest stays open.
+CROSSING_LIMIT = 132
 
 
 def dump(floorplan_odb, placed_odb, out):
