@@ -69,13 +69,21 @@ eco_read_parasitics 5_4_eco_before
 eco_summary repaired
 
 # Functional setup slack at the register and SRAM data pins that the second round may give delay cells for
-# shift hold: those that the sample ports reach, and those with less than 0.3 ns of functional hold, whose clock
+# shift hold: those that the sample ports reach, those with less than 0.3 ns of functional hold, whose clock
 # that round's clock buffers and tap cells may take later (in run r14 a clock buffer of that round took
-# table_next to table_copy of the H lane's I traceback from about +0.07 ns to -0.0007 ns of hold at fast).
+# table_next to table_copy of the H lane's I traceback from about +0.07 ns to -0.0007 ns of hold at fast), and
+# the synchronizers' first stages, whose crossing paths have no functional hold check but share one clock in
+# shift (run r29: 0.008 ns short at u_sample_request_sync.stage1 with no figure, so no delay cell).
 # Its delay cells may spend this and no more. The endpoints are collected before any pin is queried.
 set data_pins {}
 foreach path [find_timing_paths -from [sample_ports] -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
   lappend data_pins [get_property $path endpoint]
+}
+set first_stages [get_pins -quiet -hierarchical *_sync.stage1*/D]
+if {[llength $first_stages] > 0} {
+  foreach path [find_timing_paths -to $first_stages -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+    lappend data_pins [get_property $path endpoint]
+  }
 }
 foreach path [find_timing_paths -path_delay min -slack_max 0.3 -group_path_count 100000 -endpoint_path_count 1] {
   lappend data_pins [get_property $path endpoint]
