@@ -1059,13 +1059,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the final
-database of the first ECO (release 1.3, ``FLOW_VARIANT`` ``eco1`` under
-``build/flow`` unless ``HANDOFF_FLOW`` names another) and from signoff's
-output for that database (``build/signoff/baq_chip_eco1``); the virus
-activity is simulated with the patched tree's bench, which reads the ECO's
-status bits. Release 1.1's views come from ``make handoff
-HANDOFF_VARIANT=base HANDOFF_SIGNOFF=build/signoff/baq_chip HANDOFF_TREE=.
-HANDOFF_TREE_TARGET=``.
+database under ``build/flow`` (``HANDOFF_FLOW`` names another) and from
+signoff's output for that database (``build/signoff/baq_chip``).
 It ends with a ``MANIFEST`` of the SHA-256 sums of the files. ``make
 handoff-check`` reads each view with the tool that uses it, times the
 netlist in both modes against signoff's figures of the same database, and
@@ -1389,27 +1384,22 @@ Open items
 
 The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
-paragraph and targets table give the state of the latest runs. Release 1.3
-(the first ECO revised so that it leaves the clock tree as released, made
-on release 1.1's database; database commit ae2f87f) is the declared release
-that these views describe. Run r28's full ``signoff run
-signoff/baq_chip_eco1.toml --record`` on it ended SIGNOFF OPEN with only
-signoff's signal-layer item open, its project checks passed but the 5 ps
-clock arrival check, and the hand-off views were written from its database
-and read back by ``make handoff-check`` (9 of 9). Run r28 is ``make eco1``
-in the checkout and build folder of run r26, whose ``make signoff`` from a
-clean checkout of 287f158 (release 1.2) is the last clean run of the whole
-target. The figures of this manual that name run r13, r18 or r19 are those
-of release 1.0 or 1.1 and were not taken again on the ECO's database,
-except where the README's tables give release 1.2's or 1.3's. Open at run
-r28:
+paragraph and targets table give the state of the latest runs. Release 2.0
+is the declared release: a new layout of the RTL with the clipping status
+bits and the stream resets on their own clocks (run r29). @@R29HANDOFF@@
+The figures of this manual that name run r13, r18 or r19 are those of
+release 1.0 or 1.1 and were not taken again on release 2.0's database,
+except where the README's tables give release 2.0's. Open at run r29:
 
-- signoff's signal-layer item under both names, which counts the bond pad
-  ports (tool rows; ``make signal-layers`` stands in);
-- the crossing goal: 136 nets cross a macro at placement with a detour
+- signoff's signal-layer item, which counts the bond pad ports (tool row;
+  ``make signal-layers`` stands in);
+- the crossing goal: 132 nets cross a macro at placement with a detour
   over 100 um, against the goal of none;
-- the ECO's 5 ps target on release registers' clock arrivals: 114
-  registers off the chosen clock nets move by 5.8 to 6.3 ps, through
-  coupling to the ECO's new data wires beside unchanged clock wires
-  (design review, rows E2 and R1). The clock skew and insertion equal
-  release 1.1's within 3 ps (0.552 ns in shift, limit 0.6 ns).
+- a packer drop can be counted falsely in one corner of a sample domain
+  soft reset, found by reasoning and not simulated: the output port's read
+  slot returns to 0 and the sample domain's reset reaches the core through
+  separate synchronizers, and if metastability lets the slot arrive one
+  ``clk_core`` edge before the reset while a traceback starts in that
+  cycle with the packer's allocation pointer at 16 to 31, the packer
+  judges the record dropped. The packer drop pulse is cleared by the chip
+  reset alone, so the count keeps it.
