@@ -42,3 +42,6 @@ Records
    r24_clean_signoff_stopped
    r25_eco1_per_gate_siting
    r26_clean_signoff_two_configs
+   r27_eco1_revision
+   r28_eco1_third_attempt
+   r29_reset_mend_new_layout
