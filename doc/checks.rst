@@ -44,10 +44,9 @@ Checks
      - ``tests/cases/check_fourstate_bad.patch`` removes the reset of
        ``active`` in ``output_port``, applied to a copy under
        ``build/checks``.
-     - PASS in run r18: 0 unknown samples in 24,000 strobes. On the
-       frozen RTL the sweep is done at 4,487 ns, and the bad copy fails
-       with ``out_valid`` at X from 277.9 ns (both run again on the RTL
-       of run r18's commit).
+     - PASS in run r29 (commit f3e335e's RTL): 0 unknown samples in
+       24,000 strobes, the sweep done at 4,487 ns. The bad copy fails with
+       26,185 unknown samples, ``out_valid`` at X from 297.9 ns.
    * - ``stream-reset``
      - While ``rst_n`` is high, ``core_stream_rst_n`` changes only at
        rising edges of ``clk_core`` and ``sample_stream_rst_n`` only at
@@ -77,8 +76,9 @@ Checks
        judged, since signoff holds port registers to their mean. A net with
        more than 32 register clock pins means that no tree is built.
      - ``3_place.odb``, which has no tree.
-     - PASS on ``6_final.odb`` of run r18 with its SPEF: insertion
-       3.117 ns, skew 0.552 ns in ``shift`` and 0.535 ns in ``func``, from
+     - PASS on ``6_final.odb`` of run r29 with its SPEF: insertion
+       2.978 ns and skew 0.429 ns, the worse of the two modes. Run r18
+       gave 3.117 ns, 0.552 ns in ``shift`` and 0.535 ns in ``func``, from
        ``path_metric[54]`` (run r17, the same commit on r16's routed
        database, gave the same). Run r16 failed with 0.643 ns in both
        modes, at ``block_level16[23]``, whose clock gate hung on the ECO's
@@ -102,21 +102,21 @@ Checks
        late c against the early d.
      - A window of 1.0 to 1.5 ns, which cannot hold 0.5 ns of margin on
        both sides.
-     - PASS on ``6_final.odb`` of run r18 with its SPEF: worst margins
-       1.011 ns and 1.711 ns (r16: 1.010 ns and 1.713 ns; r13: 0.962 ns and
+     - PASS on ``6_final.odb`` of run r29 with its SPEF: worst margins
+       0.921 ns and 1.828 ns (r18: 1.011 ns and 1.711 ns; r13: 0.962 ns and
        1.711 ns).
    * - utilization and crossings
      - 53% standard-cell utilization at the floorplan, or at most that in
        the outline frozen with the RTL; no net of up to 32 pins straight
-       across a macro with a detour over 100 um (goal), at most 136
-       (the count of run r09, held so that it cannot grow).
+       across a macro with a detour over 100 um (goal), at most 132
+       (the count of run r29's placement, held so that it cannot grow).
      - ``flow/check_floorplan.py`` in ``make check-floorplan``, which also
        holds the macros, halos and pins to the floorplan, on the placed database.
      - ``tests/cases/floorplan_bad_layout.json`` in
        ``make check-floorplan-bad`` (137 crossing nets among its faults).
-     - PASS on the placed database of run r18: utilization 49.4% in the
-       frozen outline, 136 crossing nets, as in runs r09 to r11 and r13.
-       The goal of none is open.
+     - PASS on the placed database of run r29: utilization 49.7% in the
+       frozen outline, 132 crossing nets (runs r09 to r18: 136). With the
+       limit at 131 the same database fails. The goal of none is open.
    * - ``virus-power``
      - The virus's netlist power exceeds the sustained workload's.
      - Verilator runs of ``+test=workload`` and ``+test=virus`` on one gate
@@ -126,9 +126,9 @@ Checks
        corner for each activity in the same way, with the SPEF when there
        is one. At least 95% of the pins must be annotated.
      - Each run judged with the other's activity (``--swap``).
-     - PASS on the netlist of ``6_final.odb`` of run r18 with its SPEF:
-       virus 133.454 mW, workload 122.193 mW (ratio 1.092), typical corner
-       (r16: 133.5 and 122.2 mW).
+     - PASS on the netlist of ``6_final.odb`` of run r29 with its SPEF:
+       virus 133.865 mW, workload 122.548 mW (ratio 1.092), typical corner
+       (r18: 133.454 and 122.193 mW).
    * - ``ir-margin``
      - Static IR drop at most 2% (24 mV) on VDD and on VSS at 1.25 times
        the virus power.
@@ -152,7 +152,7 @@ Checks
        105 um inside the die edge, fails. Supply pins are left out.
      - ``tests/cases/check_signal_layers_bad.def``, with a TopMetal2 wire
        and a pin away from the bond pads.
-     - PASS on run r18's DEF, as on r16's: no signal wire above Metal5,
+     - PASS on run r29's DEF, as on r18's: no signal wire above Metal5,
        62 port pins, all at bond pads.
 
 Running the checks
