@@ -550,3 +550,24 @@ with the clipping status bits in it. The first ECO's patch and scripts
        reset bits and domain resets are a synchroniser entry of their own,
        and each reason gives what holds.
      - signoff's crossings and exceptions items
+
+What was run against rows S1 to S4 (run r29 and the bench at commit
+205089c):
+
+- S1: on the RTL before the change (commit c10833d) the ``cut`` run fails
+  with ``out_valid`` and ``out_data`` changing 2.8 ns after a
+  ``clk_sample`` edge, the ``resets`` run fails the same way, and ``make
+  -f tb/tb.mk stream-reset`` finds every soft reset load moving both
+  stream resets off their clock's edge. All pass on the changed RTL, and
+  the bench's runs pass on the synthesized and final netlists (signoff's
+  gatesim item, run r29).
+- S2: the stream reset bench as for S1, and signoff's slack item on run
+  r29's routed database, which times the clears from the ``stream_reset``
+  flops inside each domain (setup +0.470 ns, hold +0.038 ns). The gain
+  memory's window and the counters' windows are not simulated with
+  delays.
+- S3: ``+test=clip_resets`` fails on commit c10833d (both clip bits lost)
+  and passes on the changed RTL, with the sample one, two and three edges
+  before the load of either bit, at two load offsets.
+- S4: signoff's crossings item passes 8 of 8 on run r29's placed and
+  final databases with the new entries, and its exceptions item 3 of 3.
