@@ -414,9 +414,10 @@ design,bench,coverage,mutants`` on the RTL and bench of commit 205089c.
    * - mutants
      - 29 of 30 caught (96.7%), control draw 18 of 20 caught (90%)
 
-The three survivors are the first three mutants of the next table. The
-gate simulation item was not part of this run, so ``cut`` and
-``clip_resets`` have not been simulated on a gate netlist.
+The three survivors are the first three mutants of the next table. Run
+r29's full sign-off gave the same design, bench, coverage and mutants
+results, and its gate simulation item passed 24 of 24: every run, ``cut``
+and ``clip_resets`` among them, on the synthesized and the final netlist.
 
 Mutants the bench cannot catch
 ------------------------------
