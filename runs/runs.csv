@@ -26,3 +26,4 @@ r24,11ce2e4 (clean checkout; empty build folder; lock beside it),"make signoff, 
 r26,287f158 (clean checkout; empty build folder; lock beside it),"make signoff with both configurations (SIGNOFF OPEN for both), in two invocations","+0.368 (signoff, ECO)",0,"+0.085 (signoff, ECO)",0 (release),"pass (main and extra rules, both)",51933,1122890,1754.9,2460,"first invocation from an empty folder stopped by the session end with every flow stage done; run again in the same folder: stages skipped, both full sign-offs SIGNOFF OPEN with only routing:top_layer (tool rows) open, ECO frozen 5 of 5 with goals (59 added, 0 moved, 0 removed), every project check passes on both databases, make exit 0; release 1.1 equal to r19 (route hash 9d507ad33e1e164d9c0c, 6_final.odb 760a0ede46dc5cbb9fd1), ECO equal to r25 (ed033af2e44b967525ec); hand-off 9 of 9; release 1.2 declared"
 r27,"84b26a6 (database; goal 291415b), in run r26's checkout and build folder",make eco1 (revised first ECO) and signoff --only every check but drc,"+0.365 (signoff, ECO)",0,"+0.075 (signoff, ECO)",0,not run,51933,1122858,1754.9,2460,"release 1.1 of r26 unchanged (route hash 9d507ad33e1e164d9c0c, 6_final.odb 760a0ede46dc5cbb9fd1); ECO 6_final.odb d4322be44c3a562bbd30; leaf rule round 1 passed in both modes; router passes touched 326 and 252 unchanged nets (the router reroutes the trunk for spacing markers at its non-default rule), 308 given their released wires back, 44 kept; skew 0.552/0.538 ns and insertion 3.118/3.103 ns as release 1.1, but 152 registers moved over 5 ps (target missed); signoff partial: 27 passed, goals failed on nets_rerouted (173 against 174; goal set to 173 in 291415b), routing tool row open; LVS 25 of 25; release 1.3 not declared"
 r28,"ae2f87f (database; trials 8d3b39a and ef09323), in run r26's checkout and build folder",make eco1 (third attempt at the clock arrivals) and signoff --record (SIGNOFF OPEN),"+0.367 (signoff, ECO)",0,"+0.075 (signoff, ECO)",0,"pass (main and extra rules, density)",51933,1122858,1754.9,2460,"release 1.1 of r26 unchanged (route hash 9d507ad33e1e164d9c0c, 6_final.odb 760a0ede46dc5cbb9fd1); restore held to the kit's spacing against new cells' pin shapes: 314 nets back, 38 kept; ECO 6_final.odb c88d4434f4f339f8c2be; full signoff SIGNOFF OPEN, 29 passed, only routing:top_layer (tool row) open, frozen 7 of 7, goals 11 of 11 (nets_rerouted 168), DRC 3 of 3, LVS 25 of 25, clock-pin slew 143.4 ps; skew 0.552/0.538 ns, insertion 3.118/3.103 ns; 114 registers off the chosen nets moved over 5 ps (target missed after three attempts; cause: coupling of new data wires beside unchanged clock wires; clock precedence trial also 114); r27's database signed off in full beside it (SIGNOFF OPEN); hand-off 9 of 9; release 1.3 declared"
+r29,"f3e335e (first pass), 3dca307 (ECO stage again; database); development checkout, empty build folder","make gds route-image, signoff --record (SIGNOFF OPEN), project checks","+0.470 (signoff)",0,"+0.038 (signoff)",0,"pass (main and extra rules, density)",52097,1129200,1754.9,2460,"new layout of the RTL with the clip bits and stream resets on their own clocks (release 2.0); first pass missed shift hold by 0.008 ns at u_sample_request_sync.stage1 (no functional setup figure); ECO stage run again from the same routed database (5_2_route.odb e5df306b5dffa1f2b3e2) with figures for every synchronizer first stage; 6_final.odb 10a58279170f26cf8ff5; full signoff SIGNOFF OPEN, 28 passed, only routing:top_layer (tool row) open; LVS 25 of 25; 132 crossings at placement; clock-tree 2.978 ns, 0.429 ns; every project check passes"
