@@ -1386,7 +1386,11 @@ The chip is not signed off. The sign-off pending list (``signoff/pending``)
 holds every failing item with its figure and run, and the README's status
 paragraph and targets table give the state of the latest runs. Release 2.0
 is the declared release: a new layout of the RTL with the clipping status
-bits and the stream resets on their own clocks (run r29). @@R29HANDOFF@@
+bits and the stream resets on their own clocks (run r29). Its full
+``signoff run signoff/baq_chip.toml --record`` ended SIGNOFF OPEN with
+only signoff's signal-layer item open, every project check passed, and
+the hand-off views were written from its database and read back by
+``make handoff-check`` (9 of 9).
 The figures of this manual that name run r13, r18 or r19 are those of
 release 1.0 or 1.1 and were not taken again on release 2.0's database,
 except where the README's tables give release 2.0's. Open at run r29:
