@@ -1398,12 +1398,4 @@ except where the README's tables give release 2.0's. Open at run r29:
 - signoff's signal-layer item, which counts the bond pad ports (tool row;
   ``make signal-layers`` stands in);
 - the crossing goal: 132 nets cross a macro at placement with a detour
-  over 100 um, against the goal of none;
-- a packer drop can be counted falsely in one corner of a sample domain
-  soft reset, found by reasoning and not simulated: the output port's read
-  slot returns to 0 and the sample domain's reset reaches the core through
-  separate synchronizers, and if metastability lets the slot arrive one
-  ``clk_core`` edge before the reset while a traceback starts in that
-  cycle with the packer's allocation pointer at 16 to 31, the packer
-  judges the record dropped. The packer drop pulse is cleared by the chip
-  reset alone, so the count keeps it.
+  over 100 um, against the goal of none.

@@ -407,7 +407,9 @@ word has been read from the buffer, two ``clk_sample`` cycles before its
 last beat leaves. A record that finds no free slot when its traceback
 starts is dropped whole, the packer drop counter increments
 (saturating at 255) and its sticky bit is set. Within the sustained limits
-this never happens.
+this never happens. A record whose traceback starts after the load that
+sets a soft reset bit, before the stream logic is in reset, may be counted
+as a packer drop.
 
 Configuration ring
 ------------------

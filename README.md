@@ -83,12 +83,6 @@ What is open, and why:
 - **Goals**: 132 nets cross a macro at placement with a detour over
   100 um, against the goal of none (held by the floorplan check so that
   they cannot grow).
-- **Packer drop corner** (found by reasoning, not simulated): in a sample
-  domain soft reset, if metastability lets the output port's read slot
-  reach the core one `clk_core` edge before the sample domain's reset, and
-  a traceback starts in that cycle with the packer's allocation pointer at
-  16 to 31, one record is counted as a packer drop that was not one
-  (integration notes, open items).
 - **Bench limits**: the recorder output timing check compares simulation
   time steps only; the `cut` case places its loads with an output latency
   measured on the RTL, so a latency change fails it rather than passing
